@@ -1,0 +1,598 @@
+Arjuno-RDS specification
+========================
+
+Arjuno-RDS is the regional distributor and sorter of the collider trigger
+ASIC. It receives the objects of one collision event on 12 layer-1 links,
+assigns them to 16 detector regions, keeps the N objects of highest pT in
+each region and sends the 16N survivors on two output links in a fixed
+geometric order. A new event arrives every 60 cycles of the 133.6 MHz core
+clock, and every event leaves with the same latency of 160 cycles. N is 12.
+
+The design is built in IHP SG13G2 (kit ``ihp-sg13g2``) and closed at the slow
+corner (1.08 V, 125 C) with 5% on-chip variation. Hold is also closed at the
+fast corner.
+
+The ports, registers and the exact outcome of every conflict are given in the
+interface specification. This document gives the function, the timing, the
+memories, the clocks and resets, the floorplan and the budgets.
+
+Structure
+---------
+
+The design has two levels. The top level ``rds_top`` holds the link
+receivers, the event timer, the configuration ring bridge, four reorder banks
+and two output framers. It places four copies of the hardened partition
+``rds_part`` (``u_part0`` to ``u_part3``). Partition p serves input links 3p
+to 3p+2 and the four regions of phi sector p, which are its four eta slices.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Copies
+     - Work
+   * - ``rds_link_rx``
+     - top
+     - 12
+     - Registers the link, checks the frame and gives a verdict in every window
+   * - ``rds_event_timer``
+     - top
+     - 1
+     - Locks to the events, opens a 60-cycle window per event, starts the reads
+   * - ``rds_mapper``
+     - part
+     - 3 per partition
+     - Finds each object's region and writes it to its link's bank
+   * - ``rds_scheduler``
+     - part
+     - 1 per partition
+     - Reads the previous event in four 12-cycle phases
+   * - ``rds_sort_chain``
+     - part
+     - 4 per partition
+     - Insertion sort that keeps the top N by pT
+   * - ``rds_result_buffer``
+     - part
+     - 1 per partition
+     - Holds the four finished lists and unloads them to the top
+   * - ``rds_reorder``
+     - top
+     - 1
+     - Writes the lists into four banks by eta slice and reads them in output order
+   * - ``rds_tx_framer``
+     - top
+     - 2
+     - Builds the 66-bit output frames
+   * - ``rds_ring_bridge``
+     - top
+     - 1
+     - Takes ring requests for this chip and runs them on the core clock
+   * - ``rds_top_regs``, ``rds_part_regs``
+     - both
+     - 1 per level copy
+     - Configuration registers and counters on the register chain
+
+SRAMs, clock gates and synchronisers sit behind the wrappers ``rds_sram_2p``,
+``rds_clock_gate``, ``rds_sync`` and ``rds_reset_sync``. Constants are in the
+package ``rds_pkg``.
+
+Input links
+-----------
+
+Each link carries 34-bit words with a valid bit and no back-pressure. Bits
+[33:32] code the word.
+
+.. list-table:: Link words
+   :header-rows: 1
+
+   * - Code
+     - Word
+     - Payload [31:0]
+   * - 2'b10
+     - Header
+     - [31:20] event number, [19:16] link number, [15:6] ignored, [5:0] object count
+   * - 2'b00
+     - Object
+     - [31:22] pT (unsigned), [21:13] eta (two's complement), [12:4] phi, [3:0] type
+   * - 2'b01
+     - Trailer
+     - [31:16] ignored, [15:0] CRC-16
+   * - 2'b11
+     - Not used
+     - Any such word is a format error
+
+A frame is one header, up to 52 objects and one trailer, in that order. Words
+of a frame need not be consecutive. The CRC-16 uses the polynomial 0x1021 with
+initial value 0xFFFF, no reflection and no final inversion. It covers the
+32-bit payloads of the header and of every object, each word most significant
+bit first.
+
+Event timing
+------------
+
+After a core reset or a re-lock request, the event timer is unlocked. It
+watches the headers of the unmasked links only. It notes the event number of
+the first header seen, and then locks to the first header whose event number
+is one more (modulo 4096). That header's cycle is cycle 0 of the first window.
+From there a window opens every 60 cycles, and the timer keeps the full
+12-bit event number of each window. When headers of several links arrive in
+one cycle, the lowest-numbered link's header counts.
+
+Cycles in this document count from cycle 0 of an event's window, which is
+the cycle in which the event's earliest header is at the ``rx`` pins. A link's
+header must be at the pins in window cycles 0 to 3, and its trailer by window
+cycle 59. The slot of an event is its event number modulo 4, and it is the
+slot field of every bank address.
+
+While the timer is unlocked the receivers ignore every word and give no
+verdict, and no event is processed. A re-lock request abandons the window in
+progress. Its frames get no verdict and the event is never output. Every event
+whose window had closed before the request is read and sent as usual.
+
+Frame checks
+------------
+
+Each receiver checks its link in every window and gives a verdict at the end
+of the window: the frame is committed, or it is dropped whole with exactly one
+cause. The first fault seen decides the cause, and the receiver ignores the
+rest of that window.
+
+.. list-table:: Drop causes
+   :header-rows: 1
+
+   * - Index
+     - Cause
+     - Condition
+   * - 0
+     - CRC
+     - The trailer's CRC differs from the CRC over header and objects
+   * - 1
+     - COUNT
+     - At the trailer, the objects received differ from the header's count
+   * - 2
+     - LONG
+     - The header's count is over 52 (seen at the trailer), or a 53rd object arrives
+   * - 3
+     - LATE
+     - The first word of the window is a header in window cycle 4 or later
+   * - 4
+     - TRUNCATED
+     - A header was accepted and no trailer followed by window cycle 59
+   * - 5
+     - MISSING
+     - No word at all arrived on the link in the window
+   * - 6
+     - IDENTITY
+     - The header's event number differs from the window's, or its link number from the port's
+   * - 7
+     - FORMAT
+     - An object or trailer before the header, a second header, or a word with code 2'b11
+
+At the trailer the checks are made in the order LONG, COUNT, CRC. Words after
+the trailer in the same window are ignored. A frame that runs past the end of
+its window is TRUNCATED, and its remaining words fall into the next window,
+where they are a FORMAT error unless a header comes first.
+
+Objects are passed to the partition as they arrive, before the verdict. A
+dropped frame commits zero objects, so its objects are never read. Every
+window of a masked link is dropped without a cause. Its words are ignored, and
+the timer ignores its headers.
+
+Each cause is counted per link in an 8-bit saturating counter. A masked link
+counts nothing. The event's error flags (bit j set when link j's frame was
+dropped with a cause) travel with the event's slot to the output trailer.
+
+Partition write side
+--------------------
+
+A partition receives its three links' objects and the verdicts, each link
+with its own mapper and bank. The mapper finds the region from the three eta
+boundaries b0, b1 and b2 of the active set, as the number of boundaries that
+are at most the object's eta:
+
+  region = (eta >= b0) + (eta >= b1) + (eta >= b2)
+
+with signed comparisons. Link j of a partition writes the i-th object of
+region r in the event to its own bank at address {slot, r, i} (bits [7:6],
+[5:4] and [3:0]), for i = 0 to 11. A thirteenth or later object of one link
+and region is not written, and the link's and region's 16-bit overflow
+counter counts it when it arrives, whatever the frame's verdict.
+
+The counts of written objects are kept per link and region while the window
+runs. At the verdict they are committed to the event's slot, or zero is
+committed when the frame is dropped, and the running counts are cleared. The
+committed counts are kept per slot, so the next event's verdicts never change
+the counts of the event being read.
+
+Read schedule and sorting
+-------------------------
+
+The read schedule of an event starts in window cycle 64. In phase f (0 to 3,
+12 cycles each) bank j reads region (f + j) mod 4 at entries 0 to 11, one
+entry a cycle. A read is valid only below the committed count of its slot,
+link and region. Each region therefore receives at most one object per cycle,
+and no region is read by two banks in one phase.
+
+.. list-table:: Arrival order at the chains (link of the partition, phase by phase)
+   :header-rows: 1
+
+   * - Region
+     - Phase 0
+     - Phase 1
+     - Phase 2
+     - Phase 3
+   * - 0
+     - link 0
+     - none
+     - link 2
+     - link 1
+   * - 1
+     - link 1
+     - link 0
+     - none
+     - link 2
+   * - 2
+     - link 2
+     - link 1
+     - link 0
+     - none
+   * - 3
+     - none
+     - link 2
+     - link 1
+     - link 0
+
+Within a link the objects arrive in the order in which they came on the link.
+
+A sort chain holds N entries in descending pT, each an object with a valid
+bit. A new object goes ahead of the first entry whose pT is strictly lower,
+or ahead of the first empty entry. Lower entries shift down and the last one
+falls off. Equal pT therefore keeps the order of arrival at the chain. The
+chains are cleared when an event's reads begin.
+
+Each insertion is a one-cycle recurrence. The new pT is compared with every
+entry, and the results set every entry's shift in the same cycle, so the loop
+is not pipelined. The new-object register is duplicated so that each copy
+drives a few entries.
+
+After the last insertion the four chains are copied into the result buffer in
+one cycle. The partition then unloads in four quarters of N cycles. In quarter
+q partition p sends region (p + q) mod 4, ranks 0 to N-1, one word per cycle.
+An empty rank is sent as a zero word. The partition learns p from the strap
+input ``part_id``.
+
+Reorder and output
+------------------
+
+Top bank r holds eta slice r of all four partitions, at address {slot, p,
+rank} (bits [7:6], [5:4] and [3:0]). In quarter q it stores the word from
+partition (r - q) mod 4, so every bank takes exactly one write per cycle.
+Output cycle c = pN + k (c = 0 to 4N-1) reads {slot, p, k} from all four banks
+at once.
+
+Partition 0 sends slice 3 in its last quarter, and bank 3 needs those words
+first. Output reading therefore starts 3N + 1 cycles after the first unload
+word is written, so that no bank reads and writes one word in one cycle. The
+bank wrapper asserts that its two ports never address one word in one cycle.
+
+``tx0`` carries slices 0 and 1 and ``tx1`` slices 2 and 3, with the lower
+slice in bits [31:0]. An output frame is one control header, 4N data words and
+one control trailer, 50 words in 60 cycles at N = 12. ``txK_valid`` is high
+for exactly these words, and ``txK_data`` is zero while it is low.
+
+.. list-table:: Output words
+   :header-rows: 1
+
+   * - Word
+     - [65:64]
+     - [63:0]
+   * - Header
+     - 2'b10
+     - [63:56] 8'h1E, [55:44] event number, [43:40] output link (0 or 1), [39:36] N, [35:0] zero
+   * - Data
+     - 2'b01
+     - [63:32] upper slice's word, [31:0] lower slice's word
+   * - Trailer
+     - 2'b10
+     - [63:56] 8'hE1, [55:44] event number, [43:32] error flags of links 11 to 0, [31:16] zero, [15:0] CRC-16
+
+The trailer's CRC-16 (0x1021, initial 0xFFFF) covers the 64-bit payloads of
+the frame's data words, most significant bit first. Data word c carries rank
+k of region (slice) r of phi sector p, with c = pN + k.
+
+Latency budget
+--------------
+
+The table counts cycles from window cycle 0 at N = 12, for the first header
+at the pins in cycle 0. Each row names where the word is in that cycle.
+
+.. list-table:: Latency of one event
+   :header-rows: 1
+
+   * - Cycle
+     - Point
+   * - 0
+     - Earliest header at the ``rx`` pins
+   * - 1
+     - Header in the receiver's input register, seen by the timer
+   * - 2
+     - ``evt_window`` at the partition ports. An object at the pins in cycle t is at the partition ports in cycle t + 2
+   * - 59
+     - Last trailer at the pins, at the latest
+   * - 61
+     - ``lnk_end`` and the verdicts at the partition ports
+   * - 62
+     - ``evt_read`` at the partition ports, counts committed at the end of the cycle
+   * - 64 to 111
+     - Bank read addresses presented, four phases of 12
+   * - 114
+     - Last insertion (read data register, then new-object register, then the chain)
+   * - 115
+     - Chains copied into the result buffer at the end of the cycle
+   * - 118 to 165
+     - ``res_`` words at the partition ports, four quarters of 12
+   * - 119, 120
+     - Two ``res_`` pipeline stages in the top
+   * - 121
+     - First unload word in the bank write register, written at the end of the cycle
+   * - 158
+     - First output read address presented (3N + 1 = 37 cycles after 121)
+   * - 160
+     - Output header at the ``tx`` pins
+   * - 161 to 208
+     - Data words at the ``tx`` pins
+   * - 209
+     - Output trailer at the ``tx`` pins
+
+The latency is 160 cycles against the limit of 170. Ten spare cycles remain
+for pipeline stages on the long wires between partitions, banks and framers.
+Any stage added later must be entered in this table.
+
+Configuration ring
+------------------
+
+The external ring enters and leaves at the west end on ``ring_clk`` as 16-bit
+words with a valid bit. A packet is three consecutive valid words. Packets are
+addressed by hop count: a request whose hop count is zero on arrival is for
+this chip, and any other request is passed on with its hop count decreased by
+one. Answers pass unchanged. The interface specification gives the packet
+format and the register map.
+
+``rds_ring_bridge`` takes a request for this chip, holds the packet and passes
+the access to the core clock by a four-phase level handshake with held data.
+Both handshake lines idle low, which is their reset value, and after its own
+reset each side waits until it sees the other side's line low before it
+starts. The held request and answer data registers have no reset and are
+loaded only while their handshake is idle, so that a reset of one side never
+changes data that the other side is about to read.
+
+The access travels a core-clock register chain through ``rds_top_regs`` and
+partitions 0 to 3 and back to the bridge, which returns the answer in place of
+the held packet. Only one access is outstanding. A request for this chip that
+arrives meanwhile is passed on as an answer with a busy status.
+
+The bridge sends an answer only between packets. Words that arrive while an
+answer is sent are stored in a bypass FIFO one packet long and follow it, so
+no passing packet loses a word or is interleaved with the answer. No new
+access is taken until the FIFO has drained.
+
+The top node holds per-link error counters, the timer's lock state and
+re-lock request, N (read only), the link mask and the boundary apply request.
+Each partition node holds three eta boundaries, written into shadow registers,
+and twelve 16-bit saturating overflow counters. A write to the apply request
+makes all four partitions copy their shadow boundaries together at the next
+window start, so an event never sees a partly written or mixed set. While the
+timer is unlocked the apply is carried out at once. While an apply is pending,
+a write to a shadow boundary is refused with a refused status. When a counter
+write meets an increment in the same cycle, the write wins.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup / hold uncertainty
+     - Where
+   * - ``core_clk``
+     - 7.485 ns (133.6 MHz, 10/3 of the bunch-crossing clock)
+     - 0.25 / 0.05 ns
+     - Everything but the ring side of the bridge
+   * - ``ring_clk``
+     - 50 ns (20 MHz), asynchronous
+     - 1.0 / 0.05 ns
+     - Ring side of ``rds_ring_bridge``, top level only
+
+The clocks are asynchronous. Their only crossings are the request and
+acknowledge of the bridge's handshake, each with its held data, and the core
+reset flag described below. There is no divided clock.
+
+``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through ``rds_reset_sync`` after two edges of their clock. Each
+partition synchronises ``core_rst_n`` itself. Partitions act only on event
+strobes from the top, and the top sends its first strobe at least 16 cycles
+after its own release, because locking takes at least one whole event. A
+one-cycle difference between the levels' releases is therefore harmless.
+
+A core reset alone clears all core state, including the timer's lock, the
+configuration registers and the counters. The links are ignored while it is
+asserted and until the timer has locked again. The output links stay idle
+(valid low, data zero) until a whole event has passed through. The ring keeps
+running: passing packets pass, and a request for this chip is answered at once
+with the reset status. An access that the bridge holds when the core reset
+asserts is dropped and answered with the reset status.
+
+The reset synchronisers release two edges after the reset pin rises. A word
+at the ``rx`` pins in the first two cycles after ``core_rst_n`` rises is
+ignored, and from the third cycle on words are seen. Likewise a word on
+``ring_in`` in the first two ``ring_clk`` cycles after ``ring_rst_n`` rises is
+lost, and from the third cycle on words are taken.
+
+A core reset can be shorter than a ``ring_clk`` period. The ring side
+therefore records each assertion of ``core_rst_n`` in a flag that the reset
+pin sets asynchronously and that the ring side clears, through a synchroniser,
+only after it has dropped its request and answered with the reset status.
+
+A ring reset alone clears the ring side of the bridge, drops the access that
+it holds and leaves the core registers and the data path untouched. Words on
+``ring_in`` during a ring reset are lost and ``ring_out`` is idle. An access
+that had reached the core side before the ring reset completes intact on the
+core side, and its answer is lost. An access that had not reached it is never
+run. No access is ever run with partly cleared data.
+
+The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
+(both 1, both clocks at 50 ns). Every flop is a scan flop. There are eight
+chains on ``core_clk``, each running through a top segment and then partitions
+0 to 3, and one chain on ``ring_clk`` at the top (``scan_in[8]`` to
+``scan_out[8]``). A chain never changes clock domain, so no lock-up latch is
+needed, and no chain ends on a synchroniser's first stage. Clock gates are
+``sg13g2_slgcp_1`` with the test enable driven by ``scan_en``. With
+``scan_mode`` high the reset synchronisers pass the reset pin straight
+through.
+
+Memories
+--------
+
+All 16 memories are ``RM_IHPSG13_2P_256x32_c2_bm_bist``, 702.83 by 136.97 um,
+with all signal pins on the bottom edge on Metal2 and supply pins on Metal4.
+Each partition has three (one per link) and the top has four (one per eta
+slice). Port A writes and port B reads. ``A_DLY`` and ``B_DLY`` are tied high,
+the BIST inputs are tied inactive and the bit masks are tied to all ones.
+
+.. list-table:: Bank address maps
+   :header-rows: 1
+
+   * - Bank
+     - [7:6]
+     - [5:4]
+     - [3:0]
+   * - Partition link bank
+     - slot
+     - region
+     - arrival index 0 to 11
+   * - Top slice bank
+     - slot
+     - partition
+     - rank 0 to N-1
+
+In a partition bank a write and a read never meet on one address, because
+they always use different slots: event E is written in window cycles 3 to 62
+while event E-1 is read in window cycles 4 to 51 of event E. In a top bank
+they would meet without the output start rule.
+
+The read clock-to-output is 5.3 to 5.5 ns at the slow corner. Read data
+therefore goes straight into a register beside the macro with no logic in
+between, which leaves about 1.2 ns for the wire and the setup.
+
+Floorplan
+---------
+
+The die is 1,280 um high, a height that never changes. Its length is set at
+RTL freeze so that each partition's standard cells and macros fill 52% of its
+core, and it never grows after that. The length is 200 + 4 partition widths +
+3 channels of 30 + 60 um.
+
+From south to north there are three bands. The south band (0 to 270 um)
+holds the four top banks in one row on the south edge, mirrored so their pins
+face north, two west and two east of a 200 um gap at the die centre. The gap
+holds the output framers and the ``tx`` pins. The partition band (270 to
+1,170 um) holds the four partitions, each 900 um high, west to east in order,
+with 30 um channels between them. The north band (1,170 to 1,280 um) holds the
+link receivers, each under its own pins and above its partition. The west end
+(0 to 200 um in x) holds the clock entry, the reset synchronisers, the ring
+bridge and the test pins. A 60 um east end beyond partition 3 turns the
+register chain and the scan chains back to the west, with their repeaters and
+hold buffers in the north or south band. The return register counts in the
+ring's latency.
+
+In each partition the three banks stack at the east side, aligned to the top,
+with their pins facing south and at least 60 um of pin channel below each.
+The mapper sits at the north-west, the scheduler beside the bank pins, and
+the chains and result buffer in the south half next to the ``res_`` pins.
+Banks block Metal1 to Metal4 and a partition routes only up to Metal5, so no
+partition pin is placed over a bank. Register-chain and scan pins sit at equal
+heights on the west and east edges, so the channels carry them straight
+across.
+
+.. list-table:: Layers
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Grid layers
+   * - ``rds_part``
+     - Metal1 to Metal5
+     - Metal5 and TopMetal1, with Metal5 straps across the banks' Metal4 supply pins
+   * - ``rds_top``
+     - Metal1 to TopMetal1
+     - TopMetal1 and TopMetal2, joined to the partitions' TopMetal1 pins from TopMetal2
+
+Top-level east-west wiring stays in the bands. Top signals cross a partition
+only on TopMetal1 between its straps.
+
+Clock distribution
+------------------
+
+``core_clk`` enters on the west edge and runs as a buffered trunk in the north
+band to the die centre. It then splits twice, with equal lengths, to the four
+partitions' clock pins. A branch runs down the centre channel to the south
+band. Each group of three receivers is clocked from the end of its
+partition's branch through a delay of buffers (drive 4 and up) that matches
+the partition's characterised internal insertion delay. The west end and the
+south band are clocked the same way from their own branches. Over all
+registers of both levels the skew target is 0.6 ns, shared as 0.3 ns inside a
+partition and 0.3 ns between the top's branches. The insertion delay target is
+5.1 ns. Port budgets count from the mean clock arrival at the port registers,
+so they do not limit the insertion delay.
+
+Budgets
+-------
+
+.. list-table:: Budgets
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Partition cells
+     - 16,000 (structural count at N = 12 about 11,000, of which the chains are 4,400 and the result buffer 3,400)
+   * - Top's own cells
+     - 12,000 (receivers 6,600, framers 1,800, reorder 1,200, ring 1,200, pipeline stages 800)
+   * - Partition utilisation
+     - 52%, channels at most 30 um
+   * - Static IR drop
+     - 2.5% per rail, shared as 1.5% in the partition and 1.0% at the top
+   * - Throughput
+     - One event per 60 cycles
+   * - Latency
+     - 170 cycles, planned 160
+
+Every path is timed at the slow corner with scan flops, clock gates, 5% OCV
+and 0.25 ns of uncertainty. Three paths bind. The sort loop runs from an entry
+flop through a 10-bit compare, the entry's select logic and a 33-bit mux back
+to a flop, with the new object broadcast to N entries. Each chain is kept in
+one placement cluster. The SRAM read path is covered under Memories. Long
+wires are covered by registered partition ports and the counted pipeline
+stages.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port but the clock, the reset, the straps and scan is driven
+or captured by a flop inside the partition, and the top's flop on the other
+side is placed within about 300 um of the pin. Of the 7.235 ns left after the
+setup uncertainty, the partition gets 3.0 ns of input delay and 3.0 ns of
+output delay, counted from the mean clock arrival. Outside, 3.0 ns covers the
+top flop's clock-to-output (about 0.5 ns at the slow corner), 300 um of
+buffered wire and the 0.3 ns of skew between the levels, with margin. Inside,
+4.2 ns covers an input buffer, the wire to the port register and its setup.
+The minimum delays are zero, so that hold inside the partition is closed for
+a top flop right at the pin.
+
+Sizing
+~~~~~~
+
+N is planned at 12, and the architects accept 8 to 12. It is chosen after the
+first synthesis to come nearest 16,000 cells per partition.
