@@ -1,0 +1,91 @@
+Arjuno-RDS design review
+========================
+
+The plan was reviewed before design work by reviewers who had no part in it
+and who received only the requirements and the plan. They worked concrete
+cases through it and reported the faults that they could show, each with its
+failing case. A second review of the plan added cases 8 to 13. Every fix is in
+the specification, and no requirement was eased.
+
+The runs named below are runs of the top-level testbench (``+test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Partition 0 sends slice 3 in its last quarter, at unload cycle 3N + k, and the output read of {slot, 0, k} fell in the same cycle. Top bank 3 had no conflict handling, so the first N words of slice 3 on ``tx1`` were stale in every event.
+     - high
+     - Output reading starts 3N + 1 cycles after the first unload write. The bank wrapper asserts that its ports never meet on one word. Two ``res_`` pipeline stages are counted in the latency table.
+     - ``order`` (distinct objects in partition 0's slice 3, checked word by word), and the wrapper assertion in every run
+   * - 2
+     - Committed counts were kept once per link and region. An empty frame of event E+1 committed zero while event E was still being read, and a silent or masked link gave no verdict, so objects of an older event were read again.
+     - high
+     - Counts are committed per slot. Every receiver gives a verdict in every window, a window with no word is the MISSING cause, and a masked link commits zero.
+     - ``links`` (changing counts, a silent link, a masked link)
+   * - 3
+     - The timer locked to the first header after reset. With reset released inside the header spread it locked to a late link, and the early links were dropped in every event.
+     - high
+     - The timer notes the first header's event number and locks to the first header of the next event number. The ring can request a re-lock.
+     - ``lock``
+   * - 4
+     - A toggle handshake with ends cleared by different resets ran a cleared packet after a ring reset alone, and ran a stale access after a core reset alone.
+     - high
+     - Four-phase level handshake, idle low at reset on both sides, each side waiting for the other's line low after its own reset. The core reset state is carried into the ring domain and the bridge answers with a reset status.
+     - ``ring_reset``, ``core_reset``
+   * - 5
+     - Boundaries took effect one register at a time, so one event could see a mix of old and new boundaries, and partitions could differ.
+     - medium
+     - Shadow registers, applied together in all partitions at the next window start after a write to the apply request.
+     - ``boundaries``
+   * - 6
+     - Receivers clocked from the top trunk were at least 1.6 ns early against the partitions' registers, beyond the 0.6 ns skew target.
+     - high
+     - Each receiver group is clocked from its partition's branch through a delay matched to the partition's insertion delay. Skew is shared as 0.3 ns inside a partition and 0.3 ns between the top's branches.
+     - The flat skew and insertion script on the first full layout (not run yet)
+   * - 7
+     - Partition 3's east edge was the die edge, with no room to turn, repeat or hold-fix the register chain and scan returns.
+     - medium
+     - A 60 um east end is reserved in the die length. The return register counts in the ring latency.
+     - The floorplan check script (east end present), and routed timing of the return nets (not run yet)
+   * - 8
+     - A link running one event late passed every listed check, so its objects were merged into the wrong event without a flag.
+     - high
+     - The timer keeps the full event number of each window. A header whose event number or link number differs is dropped with the IDENTITY cause and flagged.
+     - ``identity``, ``errors``
+   * - 9
+     - A masked link sending early could still set the timer's lock, after which every good link's header fell outside its window.
+     - high
+     - The timer uses only the headers of unmasked links, both for the number it notes and for the header it locks to.
+     - ``identity``
+   * - 10
+     - A core reset shorter than a ``ring_clk`` period was never seen by the ring side, which kept its request high while the core side waited for it to fall, so the bridge deadlocked.
+     - high
+     - Each ``core_rst_n`` assertion sets a flag on the ring side asynchronously, held until the ring side has dropped its request and answered with the reset status.
+     - ``core_reset`` (a 20 ns core reset during a held access)
+   * - 11
+     - An answer leaving the bridge and a packet passing through it needed ``ring_out`` in the same cycles, and the ring has no back-pressure.
+     - high
+     - A bypass FIFO one packet long. An answer starts only between packets, arriving words wait in the FIFO, and no new access is taken until it has drained.
+     - ``ring``
+   * - 12
+     - A ring reset cleared the held packet while the core side was about to capture it, so the core could run an access with a wrong address or data.
+     - high
+     - The held request and answer data registers have no reset and load only while their handshake is idle. Each reset clears control flops only.
+     - ``ring_reset``
+   * - 13
+     - An apply requested while the timer was unlocked stayed pending. When the links started, partitions copied a set that software was still writing.
+     - medium
+     - An apply is carried out at once while the timer is unlocked. Shadow boundary writes are refused while an apply is pending.
+     - ``ring``
+
+Notes that are not faults were also raised. The arrival order at a chain
+follows the phases, so the specification lists it per region. A link with 52
+objects always loses at least four, since each link and region keeps at most
+12. The port budgets count from the mean clock arrival at the port registers,
+so they do not limit the insertion delay.
