@@ -649,7 +649,7 @@ SET_B = [(-150, 10, 90), (-255, 1, 254), (-30, 100, 170), (80, -120, 200)]
 def case_boundaries():
     rng = random.Random(707)
     stimulus = Stimulus()
-    events = 16
+    events = 28
     first = 512
     for index in range(events + 1):
         start = event_start(index)

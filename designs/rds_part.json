@@ -1,0 +1,72 @@
+{
+  "top": "rds_part",
+  "files": [
+    "rtl/rds_pkg.sv",
+    "rtl/rds_sram_2p.sv",
+    "rtl/rds_clock_gate.sv",
+    "rtl/rds_sync.sv",
+    "rtl/rds_reset_sync.sv",
+    "rtl/rds_sort_chain.sv",
+    "rtl/rds_mapper.sv",
+    "rtl/rds_scheduler.sv",
+    "rtl/rds_result_buffer.sv",
+    "rtl/rds_part_regs.sv",
+    "rtl/rds_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 7.485,
+      "target_ns": 7.485
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [],
+  "bench": {
+    "top": "rds_tb",
+    "files": [
+      "rtl/rds_link_rx.sv",
+      "rtl/rds_event_timer.sv",
+      "rtl/rds_top_regs.sv",
+      "rtl/rds_ring_bridge.sv",
+      "rtl/rds_reorder.sv",
+      "rtl/rds_tx_framer.sv",
+      "rtl/rds_top.sv",
+      "tb/rds_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "instance": "dut.u_part0",
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/rds_model.py",
+  "macros": [
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/rds_part/settings.tcl",
+    "sdc": [
+      "constraints/rds_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "placed_cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,239 @@
+// Event timer
+module rds_event_timer
+  import rds_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // header sightings from the receivers
+  input  logic [LINKS-1:0]      header_seen,
+  input  logic [LINKS-1:0]      header_match,
+  input  logic [12*LINKS-1:0]   header_event,
+
+  // commands and status
+  input  logic                  relock,
+  input  logic                  apply_request,
+  output logic                  locked,
+  output logic                  apply_pending,
+
+  // window timing, one copy per receiver group
+  output logic [PARTS-1:0]      window_run,
+  output logic [PARTS-1:0]      window_first,
+  output logic [PARTS-1:0]      window_last,
+  output logic [PARTS-1:0]      window_early,
+  output logic [12*PARTS-1:0]   window_event,
+
+  // drop reports of the window that ended
+  input  logic [LINKS-1:0]      drop_valid,
+
+  // strobes, one copy per partition
+  output logic [PARTS-1:0]      evt_window,
+  output logic [2*PARTS-1:0]    evt_slot,
+  output logic [PARTS-1:0]      evt_apply,
+  output logic [PARTS-1:0]      evt_read,
+  output logic [2*PARTS-1:0]    evt_read_slot,
+  output logic [PARTS-1:0]      lnk_end,
+  output logic [2*PARTS-1:0]    lnk_end_slot,
+
+  // event record for the output framers
+  input  logic [1:0]            record_slot,
+  output logic [11:0]           record_event,
+  output logic [LINKS-1:0]      record_flags
+);
+
+  typedef enum logic [1:0] {
+    TIMER_EMPTY,
+    TIMER_ARMED,
+    TIMER_LOCKED
+  } mode_t;
+
+  localparam logic [5:0] LAST_CYCLE = 6'(EVENT_CYCLES - 1);
+  localparam logic [5:0] LATE_CYCLE = 6'd4;
+
+  mode_t       mode;
+  logic [5:0]  cycle;
+  logic [11:0] event_number;
+  logic        pending;
+  logic        read_due;
+  logic [11:0] read_event;
+
+  logic [11:0] lowest_event;
+  logic        lowest_match;
+  logic        note_now;
+  logic        lock_now;
+  logic        window_end;
+  logic        window_open;
+  logic        apply_any;
+  logic        apply_now;
+  mode_t       mode_next;
+  logic [5:0]  cycle_next;
+  logic [11:0] event_next;
+
+  logic [3:0][9:0]       record_upper;
+  logic [3:0][LINKS-1:0] record_drops;
+
+  // pick the lowest-numbered link's header
+  always_comb begin
+    lowest_event = '0;
+    lowest_match = 1'b0;
+    for (int link = LINKS - 1; link >= 0; link--) begin
+      if (header_seen[link]) begin
+        lowest_event = header_event[12*link +: 12];
+        lowest_match = header_match[link];
+      end
+    end
+  end
+
+  // note the first header, lock to the next event
+  assign note_now = mode == TIMER_EMPTY && |header_seen && !relock;
+  assign lock_now = mode == TIMER_ARMED && lowest_match && !relock;
+  assign window_end = mode == TIMER_LOCKED && cycle == LAST_CYCLE;
+  assign window_open = lock_now || (mode == TIMER_LOCKED && cycle == 6'd0 && !relock);
+
+  always_comb begin
+    mode_next = mode;
+    if (relock) begin
+      mode_next = TIMER_EMPTY;
+    end else if (note_now) begin
+      mode_next = TIMER_ARMED;
+    end else if (lock_now) begin
+      mode_next = TIMER_LOCKED;
+    end
+  end
+
+  // The cycle counter follows the word in the receivers' input registers,
+  // one cycle behind the pins, so the lock header's word is cycle 0.
+  always_comb begin
+    if (lock_now) begin
+      cycle_next = 6'd1;
+    end else if (mode != TIMER_LOCKED || cycle == LAST_CYCLE) begin
+      cycle_next = 6'd0;
+    end else begin
+      cycle_next = cycle + 6'd1;
+    end
+  end
+
+  always_comb begin
+    if (note_now) begin
+      event_next = lowest_event + 12'd1;
+    end else if (window_end) begin
+      event_next = event_number + 12'd1;
+    end else begin
+      event_next = event_number;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mode <= TIMER_EMPTY;
+      cycle <= 6'd0;
+      event_number <= 12'd0;
+    end else begin
+      mode <= mode_next;
+      cycle <= cycle_next;
+      event_number <= event_next;
+    end
+  end
+
+  assign locked = mode == TIMER_LOCKED;
+
+  // Carry out an apply at once while unlocked, else hold it to the next
+  // window start. A pending apply also waits through a re-lock, so that it
+  // lands with the first window of the new lock.
+  assign apply_any = apply_request || pending;
+  assign apply_now = (apply_request && (mode != TIMER_LOCKED || relock)) || (apply_any && window_open);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else begin
+      pending <= apply_any && !apply_now;
+    end
+  end
+
+  assign apply_pending = pending;
+
+  // The window timing and the strobes are registered once per partition, so
+  // that each copy can be placed beside its receivers and its partition. The
+  // keep attribute on their processes stops synthesis from merging them.
+  for (genvar copy = 0; copy < PARTS; copy++) begin : g_copy
+    // drive the receiver group
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        window_run[copy] <= 1'b0;
+        window_first[copy] <= 1'b0;
+        window_last[copy] <= 1'b0;
+        window_early[copy] <= 1'b0;
+        window_event[12*copy +: 12] <= 12'd0;
+      end else begin
+        window_run[copy] <= mode_next == TIMER_LOCKED;
+        window_first[copy] <= cycle_next == 6'd0;
+        window_last[copy] <= cycle_next == LAST_CYCLE;
+        window_early[copy] <= cycle_next < LATE_CYCLE;
+        window_event[12*copy +: 12] <= event_next;
+      end
+    end
+
+    // drive the partition
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        evt_window[copy] <= 1'b0;
+        evt_apply[copy] <= 1'b0;
+        evt_read[copy] <= 1'b0;
+        lnk_end[copy] <= 1'b0;
+      end else begin
+        evt_window[copy] <= window_open;
+        evt_apply[copy] <= apply_now;
+        evt_read[copy] <= read_due;
+        lnk_end[copy] <= window_end;
+      end
+    end
+
+    // One slot register serves both the window start and the window end,
+    // since each strobe takes the current event's slot in its own cycle.
+    (* keep *)
+    always_ff @(posedge clk) begin
+      evt_slot[2*copy +: 2] <= event_number[1:0];
+      evt_read_slot[2*copy +: 2] <= evt_slot[2*copy +: 2];
+    end
+
+    assign lnk_end_slot[2*copy +: 2] = evt_slot[2*copy +: 2];
+  end
+
+  // start the read of a closed window in the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_due <= 1'b0;
+    end else begin
+      read_due <= window_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_event <= event_number;
+  end
+
+  // record each closed window's event number and error flags by slot
+  for (genvar slot = 0; slot < 4; slot++) begin : g_record
+    logic record_clk;
+
+    rds_clock_gate u_gate (
+      .clk(clk),
+      .enable(read_due && read_event[1:0] == 2'(slot)),
+      .scan_en(scan_en),
+      .gated_clk(record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      record_upper[slot] <= read_event[11:2];
+      record_drops[slot] <= drop_valid;
+    end
+  end
+
+  assign record_event = {record_upper[record_slot], record_slot};
+  assign record_flags = record_drops[record_slot];
+
+endmodule

@@ -1,0 +1,230 @@
+// Top configuration node
+module rds_top_regs
+  import rds_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // register chain
+  input  logic                  chain_in_valid,
+  input  logic                  chain_in_write,
+  input  logic [11:0]           chain_in_address,
+  input  logic [15:0]           chain_in_data,
+  input  logic [1:0]            chain_in_status,
+  output logic                  chain_out_valid,
+  output logic                  chain_out_write,
+  output logic [11:0]           chain_out_address,
+  output logic [15:0]           chain_out_data,
+  output logic [1:0]            chain_out_status,
+
+  // event timer
+  input  logic                  locked,
+  input  logic                  apply_pending,
+  output logic                  relock,
+  output logic                  apply_request,
+
+  // receivers
+  input  logic [LINKS-1:0]      drop_valid,
+  input  logic [3*LINKS-1:0]    drop_cause,
+  output logic [LINKS-1:0]      link_mask
+);
+
+  localparam logic [7:0] REG_STATUS = 8'h00;
+  localparam logic [7:0] REG_COMMAND = 8'h01;
+  localparam logic [7:0] REG_LINK_MASK = 8'h02;
+  localparam logic [7:0] REG_RANKS = 8'h03;
+  localparam logic [7:0] REG_ERRORS = 8'h40;
+  localparam logic [7:0] REG_BOUNDARY_LAST = 8'h02;
+  localparam int COUNTERS = LINKS * CAUSES;
+
+  logic [3:0]  node;
+  logic [7:0]  register;
+  logic [7:0]  error_offset;
+  logic [6:0]  error_index;
+  logic        is_error;
+  logic        unclaimed;
+  logic        claim;
+  logic        refuse;
+  logic        claim_write;
+  logic [15:0] read_value;
+  logic        mask_clk;
+
+  logic [LINKS-1:0][CAUSES-1:0][7:0] errors;
+  logic [LINKS-1:0]   report_valid;
+  logic [3*LINKS-1:0] report_cause;
+  logic [3:0]         report_link;
+  logic               report_clk;
+  logic               count_step;
+  logic               count_valid;
+  logic [2:0]         count_cause;
+  logic [3:0]         select_link;
+  logic [2:0]         select_cause;
+  logic [7:0]         current;
+  logic [7:0]         bumped;
+  logic               update_valid;
+  logic [6:0]         update_index;
+  logic [7:0]         update_value;
+
+  // decode the access
+  assign node = chain_in_address[11:8];
+  assign register = chain_in_address[7:0];
+  assign error_offset = register - REG_ERRORS;
+  assign error_index = error_offset[6:0];
+  assign is_error = register >= REG_ERRORS && error_offset < 8'(COUNTERS);
+  assign unclaimed = chain_in_valid && chain_in_status == CHAIN_UNCLAIMED;
+  assign claim = unclaimed && node == 4'd0 && (register <= REG_RANKS || is_error);
+  assign claim_write = claim && chain_in_write;
+
+  // refuse boundary writes while an apply is pending
+  assign refuse = unclaimed && chain_in_write && apply_pending
+               && node >= 4'd1 && node <= 4'(PARTS) && register <= REG_BOUNDARY_LAST;
+
+  // read the register
+  always_comb begin
+    case (register)
+      REG_STATUS: read_value = {14'd0, apply_pending, locked};
+      REG_LINK_MASK: read_value = {4'd0, link_mask};
+      REG_RANKS: read_value = 16'(N);
+      default: read_value = is_error ? {8'd0, current} : 16'd0;
+    endcase
+  end
+
+  // register the chain
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chain_out_valid <= 1'b0;
+    end else begin
+      chain_out_valid <= chain_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    chain_out_write <= chain_in_write;
+    chain_out_address <= chain_in_address;
+    if (claim) begin
+      chain_out_status <= CHAIN_DONE;
+    end else if (refuse) begin
+      chain_out_status <= CHAIN_REFUSED;
+    end else begin
+      chain_out_status <= chain_in_status;
+    end
+    if (claim && !chain_in_write) begin
+      chain_out_data <= read_value;
+    end else begin
+      chain_out_data <= chain_in_data;
+    end
+  end
+
+  // start the timer's actions
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      relock <= 1'b0;
+      apply_request <= 1'b0;
+    end else begin
+      relock <= claim_write && register == REG_COMMAND && chain_in_data[0];
+      apply_request <= claim_write && register == REG_COMMAND && chain_in_data[1];
+    end
+  end
+
+  // write the link mask
+  rds_clock_gate u_mask_gate (
+    .clk(clk),
+    .enable(claim_write && register == REG_LINK_MASK),
+    .scan_en(scan_en),
+    .gated_clk(mask_clk)
+  );
+
+  always_ff @(posedge mask_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_mask <= '0;
+    end else begin
+      link_mask <= chain_in_data[LINKS-1:0];
+    end
+  end
+
+  // hold the window's drop causes
+  rds_clock_gate u_report_gate (
+    .clk(clk),
+    .enable(|drop_valid),
+    .scan_en(scan_en),
+    .gated_clk(report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    report_cause <= drop_cause;
+  end
+
+  // The drops of a window are counted one link a cycle through the read
+  // multiplexer. An access on the chain takes the multiplexer first, and the
+  // walk also waits in the next cycle, while a chain write is still on its
+  // way to the counter, so that the walk never reads a stale value.
+  assign count_step = |report_valid && !chain_in_valid && !chain_out_valid;
+  assign count_valid = count_step && report_valid[0];
+  assign count_cause = report_cause[3*report_link +: 3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      report_valid <= '0;
+      report_link <= 4'd0;
+    end else if (|drop_valid) begin
+      report_valid <= drop_valid;
+      report_link <= 4'd0;
+    end else if (count_step) begin
+      report_valid <= report_valid >> 1;
+      report_link <= report_link + 4'd1;
+    end
+  end
+
+  // check that a walk ends before the next window's drops
+  always_ff @(posedge clk) begin
+    assert (!(|drop_valid && |report_valid))
+      else $error("rds_top_regs: drop reports while the previous window is still counted");
+  end
+
+  // select one counter for the chain or the walk
+  assign select_link = count_step ? report_link : error_index[6:3];
+  assign select_cause = count_step ? count_cause : error_index[2:0];
+  assign current = errors[select_link][select_cause];
+  assign bumped = current == 8'hFF ? current : current + 8'd1;
+
+  // Register the counter update and write it in the next cycle, which keeps
+  // the read multiplexer apart from the wide load of the counters. A chain
+  // write in the cycle after an increment of the same counter lands later
+  // and so wins.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      update_valid <= 1'b0;
+    end else begin
+      update_valid <= count_valid || (claim_write && is_error);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    update_index <= count_step ? {report_link, count_cause} : error_index;
+    update_value <= count_step ? bumped : chain_in_data[7:0];
+  end
+
+  // load the counters
+  for (genvar link = 0; link < LINKS; link++) begin : g_link
+    for (genvar cause = 0; cause < CAUSES; cause++) begin : g_cause
+      logic counter_clk;
+
+      rds_clock_gate u_gate (
+        .clk(clk),
+        .enable(update_valid && update_index == 7'(CAUSES * link + cause)),
+        .scan_en(scan_en),
+        .gated_clk(counter_clk)
+      );
+
+      always_ff @(posedge counter_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          errors[link][cause] <= 8'd0;
+        end else begin
+          errors[link][cause] <= update_value;
+        end
+      end
+    end
+  end
+
+endmodule
