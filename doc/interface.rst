@@ -401,11 +401,11 @@ Requests that meet
    * - Apply request while the timer is unlocked
      - All partitions copy within a few cycles, before any later access is answered
    * - Shadow boundary write while an apply is pending
-     - Refused, status REFUSED, no partition changes
+     - Refused, status REFUSED, no partition changes. At the specified clocks the next ring access reaches the core about 65 core cycles after the apply request, after the window start that carries the apply out, so the refusal is seen only with a faster ring
    * - Ring request for this chip while an access is outstanding or an answer is leaving
      - Answered in place with status BUSY
    * - Ring request for this chip while the core is in reset
-     - Answered in place with status RESET
+     - Answered with status RESET. The ring side sees the reset through a synchroniser, so a request that arrives in the first two ``ring_clk`` cycles after ``core_rst_n`` falls may be taken first and then answered RESET separately. Requests are answered RESET until the release has passed the same synchroniser, up to three ``ring_clk`` cycles after ``core_rst_n`` rises
    * - Core reset while an access is held
      - The access is dropped and answered with status RESET. No core register changes
    * - Ring reset while an access is held

@@ -57,16 +57,16 @@ module rds_part
   logic [2:0] frame_commit;
   logic [1:0] frame_slot;
 
-  logic [2:0][8:0] boundary;
-  logic [LINKS_PER_PART-1:0][REGIONS-1:0] overflow;
+  logic [2:0][8:0]                                  boundary;
+  logic [LINKS_PER_PART-1:0][REGIONS-1:0]           overflow;
   logic [LINKS_PER_PART-1:0][3:0][REGIONS-1:0][3:0] committed;
 
-  logic [LINKS_PER_PART-1:0]        write_enable;
-  logic [LINKS_PER_PART-1:0][7:0]   write_address;
-  logic [LINKS_PER_PART-1:0][31:0]  write_data;
-  logic [LINKS_PER_PART-1:0]        read_enable;
-  logic [LINKS_PER_PART-1:0][7:0]   read_address;
-  logic [LINKS_PER_PART-1:0][31:0]  read_data;
+  logic [LINKS_PER_PART-1:0]       write_enable;
+  logic [LINKS_PER_PART-1:0][7:0]  write_address;
+  logic [LINKS_PER_PART-1:0][31:0] write_data;
+  logic [LINKS_PER_PART-1:0]       read_enable;
+  logic [LINKS_PER_PART-1:0][7:0]  read_address;
+  logic [LINKS_PER_PART-1:0][31:0] read_data;
 
   logic                     chain_clear;
   logic [REGIONS-1:0]       insert_valid;
@@ -74,10 +74,10 @@ module rds_part
   logic                     chain_done;
   logic [1:0]               read_slot;
 
-  logic [REGIONS-1:0][N-1:0]                 chain_valid;
-  logic [REGIONS-1:0][N-1:0][9:0]            chain_pt;
-  logic [REGIONS-1:0][N-1:0][RANK_BITS-1:0]  chain_store;
-  logic [REGIONS-1:0][N-1:0][21:0]           chain_payload;
+  logic [REGIONS-1:0][N-1:0]                chain_valid;
+  logic [REGIONS-1:0][N-1:0][9:0]           chain_pt;
+  logic [REGIONS-1:0][N-1:0][RANK_BITS-1:0] chain_store;
+  logic [REGIONS-1:0][N-1:0][21:0]          chain_payload;
 
   // synchronise the reset
   rds_reset_sync u_reset_sync (
