@@ -405,7 +405,7 @@ Requests that meet
    * - Ring request for this chip while an access is outstanding or an answer is leaving
      - Answered in place with status BUSY
    * - Ring request for this chip while the core is in reset
-     - Answered with status RESET. The ring side sees the reset through a synchroniser, so a request that arrives in the first two ``ring_clk`` cycles after ``core_rst_n`` falls may be taken first and then answered RESET separately. Requests are answered RESET until the release has passed the same synchroniser, up to three ``ring_clk`` cycles after ``core_rst_n`` rises
+     - Answered with status RESET. The ring side sees the reset through a synchroniser, so a request that arrives in the first two ``ring_clk`` cycles after ``core_rst_n`` falls may be taken first and then answered RESET separately. Requests are answered RESET until the ring side has seen the release through the same synchroniser, which takes up to three ``ring_clk`` cycles after ``core_rst_n`` rises, and up to five cycles after it falls for a reset shorter than two ``ring_clk`` cycles
    * - Core reset while an access is held
      - The access is dropped and answered with status RESET. No core register changes
    * - Ring reset while an access is held

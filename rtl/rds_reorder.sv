@@ -23,7 +23,7 @@ module rds_reorder
   // All partitions unload in the same cycles, so partition 0's rank and slot
   // address every bank and the other partitions carry only their words.
   logic [PARTS-1:0]        first_valid;
-  logic [PARTS-1:0]        second_valid;
+  logic                    second_valid;
   logic [PARTS-1:0][31:0]  second_word;
   logic [RANK_BITS-1:0]    first_rank;
   logic [RANK_BITS-1:0]    second_rank;
@@ -35,10 +35,10 @@ module rds_reorder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       first_valid <= '0;
-      second_valid <= '0;
+      second_valid <= 1'b0;
     end else begin
       first_valid <= res_valid;
-      second_valid <= first_valid;
+      second_valid <= first_valid[0];
       for (int part = 1; part < PARTS; part++) begin
         assert (res_valid[part] == res_valid[0])
           else $error("rds_reorder: partition %0d unloads out of step", part);
@@ -52,6 +52,7 @@ module rds_reorder
 
   for (genvar part = 0; part < PARTS; part++) begin : g_part
     logic [31:0] first_word;
+    logic [31:0] staged_word;
 
     rds_clock_gate u_first_gate (
       .clk(clk),
@@ -72,8 +73,10 @@ module rds_reorder
     );
 
     always_ff @(posedge second_clk[part]) begin
-      second_word[part] <= first_word;
+      staged_word <= first_word;
     end
+
+    assign second_word[part] = staged_word;
   end
 
   always_ff @(posedge first_clk[0]) begin
@@ -92,7 +95,7 @@ module rds_reorder
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       quarter <= 4'b0001;
-    end else if (!second_valid[0]) begin
+    end else if (!second_valid) begin
       quarter <= 4'b0001;
     end else if (second_rank == RANK_BITS'(N - 1)) begin
       quarter <= {quarter[2:0], quarter[3]};
@@ -101,14 +104,31 @@ module rds_reorder
 
   // select each bank's partition
   // Bank r holds eta slice r, which partition (r - q) mod 4 sends in quarter q.
-  logic [REGIONS-1:0]        write_enable;
+  logic                      write_enable;
+  logic                      write_clk;
   logic [REGIONS-1:0][7:0]   write_address;
   logic [REGIONS-1:0][31:0]  write_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= second_valid;
+    end
+  end
+
+  rds_clock_gate u_write_gate (
+    .clk(clk),
+    .enable(second_valid),
+    .scan_en(scan_en),
+    .gated_clk(write_clk)
+  );
 
   for (genvar bank = 0; bank < REGIONS; bank++) begin : g_bank
     logic [1:0]  source_part;
     logic [31:0] source_word;
-    logic        write_clk;
+    logic [7:0]  bank_address;
+    logic [31:0] bank_data;
 
     always_comb begin
       source_part = '0;
@@ -121,25 +141,13 @@ module rds_reorder
       end
     end
 
-    rds_clock_gate u_write_gate (
-      .clk(clk),
-      .enable(second_valid[0]),
-      .scan_en(scan_en),
-      .gated_clk(write_clk)
-    );
-
     always_ff @(posedge write_clk) begin
-      write_address[bank] <= {second_slot, source_part, second_rank};
-      write_data[bank] <= source_word;
+      bank_address <= {second_slot, source_part, second_rank};
+      bank_data <= source_word;
     end
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_enable[bank] <= 1'b0;
-      end else begin
-        write_enable[bank] <= second_valid[0];
-      end
-    end
+    assign write_address[bank] = bank_address;
+    assign write_data[bank] = bank_data;
   end
 
   // schedule the output reads
@@ -151,7 +159,7 @@ module rds_reorder
   logic [7:0] read_address;
   logic       read_last;
 
-  assign read_start = write_enable[0] && write_address[0][5:0] == {2'd1, 4'd0};
+  assign read_start = write_enable && write_address[0][5:0] == {2'd1, 4'd0};
   assign read_last = read_address[5:4] == 2'd3 && read_address[3:0] == RANK_BITS'(N - 1);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -197,7 +205,7 @@ module rds_reorder
 
   rds_sram_2p u_bank0 (
     .clk(clk),
-    .write_enable(write_enable[0]),
+    .write_enable(write_enable),
     .write_address(write_address[0]),
     .write_data(write_data[0]),
     .read_enable(read_enable),
@@ -207,7 +215,7 @@ module rds_reorder
 
   rds_sram_2p u_bank1 (
     .clk(clk),
-    .write_enable(write_enable[1]),
+    .write_enable(write_enable),
     .write_address(write_address[1]),
     .write_data(write_data[1]),
     .read_enable(read_enable),
@@ -217,7 +225,7 @@ module rds_reorder
 
   rds_sram_2p u_bank2 (
     .clk(clk),
-    .write_enable(write_enable[2]),
+    .write_enable(write_enable),
     .write_address(write_address[2]),
     .write_data(write_data[2]),
     .read_enable(read_enable),
@@ -227,7 +235,7 @@ module rds_reorder
 
   rds_sram_2p u_bank3 (
     .clk(clk),
-    .write_enable(write_enable[3]),
+    .write_enable(write_enable),
     .write_address(write_address[3]),
     .write_data(write_data[3]),
     .read_enable(read_enable),
@@ -236,19 +244,17 @@ module rds_reorder
   );
 
   // register the read data beside each bank
-  for (genvar bank = 0; bank < REGIONS; bank++) begin : g_read
-    logic read_clk;
+  logic read_clk;
 
-    rds_clock_gate u_read_gate (
-      .clk(clk),
-      .enable(read_pending),
-      .scan_en(scan_en),
-      .gated_clk(read_clk)
-    );
+  rds_clock_gate u_read_gate (
+    .clk(clk),
+    .enable(read_pending),
+    .scan_en(scan_en),
+    .gated_clk(read_clk)
+  );
 
-    always_ff @(posedge read_clk) begin
-      out_data[32*bank +: 32] <= read_data[bank];
-    end
+  always_ff @(posedge read_clk) begin
+    out_data <= read_data;
   end
 
 endmodule

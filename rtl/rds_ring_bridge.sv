@@ -234,14 +234,14 @@ module rds_ring_bridge
 
   // record a core reset
   // The raw core reset sets the flag, so that a reset shorter than a ring
-  // clock period is still seen. The flag clears only once the ring side is
-  // idle, and not while the reset pin holds it set.
+  // clock period is still seen, and holds it set while the pin is low. The
+  // ring side clears it once no request that it holds is still to be dropped.
   logic core_reset_flag;
 
   always_ff @(posedge ring_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_reset_flag <= 1'b1;
-    end else if (core_reset_seen && ring_state == RING_IDLE) begin
+    end else if (core_reset_seen && !holding) begin
       core_reset_flag <= 1'b0;
     end
   end
@@ -328,7 +328,9 @@ module rds_ring_bridge
   end
 
   for (genvar entry = 0; entry < 3; entry++) begin : g_entry
-    logic entry_clk;
+    logic        entry_clk;
+    logic        stored_valid;
+    logic [15:0] stored_data;
 
     rds_clock_gate u_entry_gate (
       .clk(ring_clk),
@@ -338,9 +340,12 @@ module rds_ring_bridge
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_valid[entry] <= pass_valid;
-      entry_data[entry] <= pass_data;
+      stored_valid <= pass_valid;
+      stored_data <= pass_data;
     end
+
+    assign entry_valid[entry] = stored_valid;
+    assign entry_data[entry] = stored_data;
   end
 
   // register the ring output
