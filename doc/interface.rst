@@ -390,8 +390,16 @@ Requests that meet
      - Never happens. Output reading starts 3N + 1 cycles after the first unload write. The wrapper asserts it in every run
    * - Partition bank write and read
      - Always different slots, never one word
-   * - Overflow or error counter write and increment in one cycle
+   * - Overflow counter write and increment in one cycle
      - The write wins, the increment is lost
+   * - Error counter write near an increment
+     - Never in one cycle. A write that lands before the counter's increment (up to 16 cycles after the window ends) is incremented, a later one stands
+   * - LINK_MASK write while a window is open
+     - The receivers take the new mask from the cycle after the write. A link masked before its window ends commits zero and counts nothing for that window
+   * - Re-lock request in the last cycle of a window
+     - That window finishes with its verdicts and is read and sent. An earlier request abandons it
+   * - Apply pending at a re-lock
+     - Stays pending and is carried out at the first window start after the timer locks again
    * - Counter at its maximum and an increment
      - Stays at the maximum
    * - Shadow boundary write and ``evt_apply`` in one cycle

@@ -115,6 +115,7 @@ After a core reset or a re-lock request, the event timer is unlocked. It
 watches the headers of the unmasked links only. It notes the event number of
 the first header seen, and then locks to the first header whose event number
 is one more (modulo 4096). That header's cycle is cycle 0 of the first window.
+The noted number is kept until the timer locks or is asked to re-lock.
 From there a window opens every 60 cycles, and the timer keeps the full
 12-bit event number of each window. When headers of several links arrive in
 one cycle, the lowest-numbered link's header counts.
@@ -170,16 +171,20 @@ rest of that window.
      - An object or trailer before the header, a second header, or a word with code 2'b11
 
 At the trailer the checks are made in the order LONG, COUNT, CRC. Words after
-the trailer in the same window are ignored. A frame that runs past the end of
+the trailer in the same window are ignored. A header in window cycle 4 or
+later is LATE whatever its event and link numbers. A frame that runs past the end of
 its window is TRUNCATED, and its remaining words fall into the next window,
 where they are a FORMAT error unless a header comes first.
 
 Objects are passed to the partition as they arrive, before the verdict. A
-dropped frame commits zero objects, so its objects are never read. Every
+dropped frame commits zero objects, so its objects are never read. The 53rd
+object of a frame is not passed on, and neither is an object in window cycle
+59, whose frame can have no trailer in the window. Every
 window of a masked link is dropped without a cause. Its words are ignored, and
 the timer ignores its headers.
 
-Each cause is counted per link in an 8-bit saturating counter. A masked link
+Each cause is counted per link in an 8-bit saturating counter. The counters
+are incremented one link a cycle in the 16 cycles after the window ends. A masked link
 counts nothing. The event's error flags (bit j set when link j's frame was
 dropped with a cause) travel with the event's slot to the output trailer.
 
@@ -595,4 +600,11 @@ Sizing
 ~~~~~~
 
 N is planned at 12, and the architects accept 8 to 12. It is chosen after the
-first synthesis to come nearest 16,000 cells per partition.
+first synthesis to come nearest 16,000 cells per partition. The first
+synthesis of the partition at N = 12 gave 13,905 cells (12,912 without
+buffers and ties), so N stays at 12, the largest value allowed and the one
+nearest the budget.
+
+The top's own logic came to 13,762 cells at its first synthesis, against the
+planned 12,000. The plan's split had no line for the 96 error counters (768
+flops and about 2,000 cells), which take the difference.

@@ -61,15 +61,15 @@ COMMAND_APPLY = 0x2
 
 @dataclass(frozen=True)
 class Rules:
-    """Readings of the points that the specification leaves open.
+    """Points where a second reading of the specification is easy to make.
 
-    The defaults are the reference behaviour. The test cases are generated so
+    The defaults are the reference behaviour, as the specification states it. The test cases are generated so
     that no expected value depends on them, which the generator checks by
     running every case once with each rule inverted.
     """
 
     # an object of an open frame in window cycle 59 goes to the partition
-    last_cycle_object_passed: bool = True
+    last_cycle_object_passed: bool = False
     # the 53rd object, which makes the LONG fault, goes to the partition
     long_object_passed: bool = False
     # a header in cycle 4 or later that also fails the identity check is LATE

@@ -18,7 +18,6 @@ module rds_event_timer
   output logic                  apply_pending,
 
   // window timing, one copy per receiver group
-  output logic [PARTS-1:0]      window_run,
   output logic [PARTS-1:0]      window_first,
   output logic [PARTS-1:0]      window_last,
   output logic [PARTS-1:0]      window_early,
@@ -103,11 +102,14 @@ module rds_event_timer
   end
 
   // The cycle counter follows the word in the receivers' input registers,
-  // one cycle behind the pins, so the lock header's word is cycle 0.
+  // one cycle behind the pins, so the lock header's word is cycle 0. While
+  // unlocked it stays at 0, so that the receivers take every cycle as the
+  // first of a window and have the frame state ready in the cycle after a
+  // lock.
   always_comb begin
     if (lock_now) begin
       cycle_next = 6'd1;
-    end else if (mode != TIMER_LOCKED || cycle == LAST_CYCLE) begin
+    end else if (mode_next != TIMER_LOCKED || cycle == LAST_CYCLE) begin
       cycle_next = 6'd0;
     end else begin
       cycle_next = cycle + 6'd1;
@@ -162,13 +164,11 @@ module rds_event_timer
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        window_run[copy] <= 1'b0;
-        window_first[copy] <= 1'b0;
+        window_first[copy] <= 1'b1;
         window_last[copy] <= 1'b0;
-        window_early[copy] <= 1'b0;
+        window_early[copy] <= 1'b1;
         window_event[12*copy +: 12] <= 12'd0;
       end else begin
-        window_run[copy] <= mode_next == TIMER_LOCKED;
         window_first[copy] <= cycle_next == 6'd0;
         window_last[copy] <= cycle_next == LAST_CYCLE;
         window_early[copy] <= cycle_next < LATE_CYCLE;

@@ -16,7 +16,6 @@ module rds_link_rx
   input  logic        link_mask,
 
   // window timing from the event timer
-  input  logic        window_run,
   input  logic        window_first,
   input  logic        window_last,
   input  logic        window_early,
@@ -57,8 +56,6 @@ module rds_link_rx
   logic        is_header;
   logic        is_object;
   logic        is_trailer;
-  logic        window_start;
-  logic        header_early;
   frame_t      frame_now;
   frame_t      frame_next;
   logic [2:0]  cause_next;
@@ -110,11 +107,8 @@ module rds_link_rx
   assign header_event = word[31:20];
   assign header_match = word[31:20] == window_event;
 
-  // While the timer is unlocked every cycle is taken as the first of a
-  // window, so that the frame state is ready in the cycle after a lock.
-  assign window_start = !window_run || window_first;
-  assign header_early = !window_run || window_early;
-  assign frame_now = window_start ? FRAME_EMPTY : frame;
+  // start each window empty
+  assign frame_now = window_first ? FRAME_EMPTY : frame;
 
   // check the frame, first fault decides
   assign identity_ok = header_match && word[19:16] == 4'(LINK);
@@ -125,7 +119,7 @@ module rds_link_rx
     case (frame_now)
       FRAME_EMPTY: begin
         if (is_header) begin
-          if (!header_early) begin
+          if (!window_early) begin
             frame_next = FRAME_DROP;
             cause_next = 3'(CAUSE_LATE);
           end else if (!identity_ok) begin
@@ -243,7 +237,7 @@ module rds_link_rx
     if (!rst_n) begin
       drop_valid <= 1'b0;
     end else begin
-      drop_valid <= window_run && window_last && !masked && frame_next != FRAME_COMMIT;
+      drop_valid <= window_last && !masked && frame_next != FRAME_COMMIT;
     end
   end
 

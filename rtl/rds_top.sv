@@ -71,7 +71,6 @@ module rds_top
   logic                apply_pending;
   logic                relock;
   logic                apply_request;
-  logic [PARTS-1:0]    window_run;
   logic [PARTS-1:0]    window_first;
   logic [PARTS-1:0]    window_last;
   logic [PARTS-1:0]    window_early;
@@ -131,7 +130,6 @@ module rds_top
     .rx_valid(rx0_valid),
     .rx_data(rx0_data),
     .link_mask(link_mask[0]),
-    .window_run(window_run[0]),
     .window_first(window_first[0]),
     .window_last(window_last[0]),
     .window_early(window_early[0]),
@@ -155,7 +153,6 @@ module rds_top
     .rx_valid(rx1_valid),
     .rx_data(rx1_data),
     .link_mask(link_mask[1]),
-    .window_run(window_run[0]),
     .window_first(window_first[0]),
     .window_last(window_last[0]),
     .window_early(window_early[0]),
@@ -179,7 +176,6 @@ module rds_top
     .rx_valid(rx2_valid),
     .rx_data(rx2_data),
     .link_mask(link_mask[2]),
-    .window_run(window_run[0]),
     .window_first(window_first[0]),
     .window_last(window_last[0]),
     .window_early(window_early[0]),
@@ -203,7 +199,6 @@ module rds_top
     .rx_valid(rx3_valid),
     .rx_data(rx3_data),
     .link_mask(link_mask[3]),
-    .window_run(window_run[1]),
     .window_first(window_first[1]),
     .window_last(window_last[1]),
     .window_early(window_early[1]),
@@ -227,7 +222,6 @@ module rds_top
     .rx_valid(rx4_valid),
     .rx_data(rx4_data),
     .link_mask(link_mask[4]),
-    .window_run(window_run[1]),
     .window_first(window_first[1]),
     .window_last(window_last[1]),
     .window_early(window_early[1]),
@@ -251,7 +245,6 @@ module rds_top
     .rx_valid(rx5_valid),
     .rx_data(rx5_data),
     .link_mask(link_mask[5]),
-    .window_run(window_run[1]),
     .window_first(window_first[1]),
     .window_last(window_last[1]),
     .window_early(window_early[1]),
@@ -275,7 +268,6 @@ module rds_top
     .rx_valid(rx6_valid),
     .rx_data(rx6_data),
     .link_mask(link_mask[6]),
-    .window_run(window_run[2]),
     .window_first(window_first[2]),
     .window_last(window_last[2]),
     .window_early(window_early[2]),
@@ -299,7 +291,6 @@ module rds_top
     .rx_valid(rx7_valid),
     .rx_data(rx7_data),
     .link_mask(link_mask[7]),
-    .window_run(window_run[2]),
     .window_first(window_first[2]),
     .window_last(window_last[2]),
     .window_early(window_early[2]),
@@ -323,7 +314,6 @@ module rds_top
     .rx_valid(rx8_valid),
     .rx_data(rx8_data),
     .link_mask(link_mask[8]),
-    .window_run(window_run[2]),
     .window_first(window_first[2]),
     .window_last(window_last[2]),
     .window_early(window_early[2]),
@@ -347,7 +337,6 @@ module rds_top
     .rx_valid(rx9_valid),
     .rx_data(rx9_data),
     .link_mask(link_mask[9]),
-    .window_run(window_run[3]),
     .window_first(window_first[3]),
     .window_last(window_last[3]),
     .window_early(window_early[3]),
@@ -371,7 +360,6 @@ module rds_top
     .rx_valid(rx10_valid),
     .rx_data(rx10_data),
     .link_mask(link_mask[10]),
-    .window_run(window_run[3]),
     .window_first(window_first[3]),
     .window_last(window_last[3]),
     .window_early(window_early[3]),
@@ -395,7 +383,6 @@ module rds_top
     .rx_valid(rx11_valid),
     .rx_data(rx11_data),
     .link_mask(link_mask[11]),
-    .window_run(window_run[3]),
     .window_first(window_first[3]),
     .window_last(window_last[3]),
     .window_early(window_early[3]),
@@ -422,7 +409,6 @@ module rds_top
     .apply_request(apply_request),
     .locked(locked),
     .apply_pending(apply_pending),
-    .window_run(window_run),
     .window_first(window_first),
     .window_last(window_last),
     .window_early(window_early),
@@ -440,7 +426,7 @@ module rds_top
     .record_flags(record_flags)
   );
 
-  // ring bridge, chain node before the top node
+  // ring bridge, the start and the end of the register chain
   rds_ring_bridge u_bridge (
     .ring_clk(ring_clk),
     .ring_rst_n(ring_rst_n),

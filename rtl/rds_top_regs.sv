@@ -127,10 +127,13 @@ module rds_top_regs
     end
   end
 
+  // Gated registers with a reset keep their gates open during reset, since a
+  // reset that is low from time zero gives a simulator no edge to act on.
+
   // write the link mask
   rds_clock_gate u_mask_gate (
     .clk(clk),
-    .enable(claim_write && register == REG_LINK_MASK),
+    .enable(!rst_n || (claim_write && register == REG_LINK_MASK)),
     .scan_en(scan_en),
     .gated_clk(mask_clk)
   );
@@ -178,7 +181,7 @@ module rds_top_regs
 
   // check that a walk ends before the next window's drops
   always_ff @(posedge clk) begin
-    assert (!(|drop_valid && |report_valid))
+    assert (!rst_n || !(|drop_valid && |report_valid))
       else $error("rds_top_regs: drop reports while the previous window is still counted");
   end
 
@@ -212,7 +215,7 @@ module rds_top_regs
 
       rds_clock_gate u_gate (
         .clk(clk),
-        .enable(update_valid && update_index == 7'(CAUSES * link + cause)),
+        .enable(!rst_n || (update_valid && update_index == 7'(CAUSES * link + cause))),
         .scan_en(scan_en),
         .gated_clk(counter_clk)
       );
