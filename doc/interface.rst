@@ -209,16 +209,16 @@ captured by a flop. The cycles below are those at the partition pins.
 
    * - Cycle
      - At the partition pins
-   * - 2
+   * - 4
      - ``evt_window`` with the event's slot, and ``evt_apply`` when an apply is pending
-   * - t + 2
+   * - t + 4
      - An object that was at the ``rx`` pins in cycle t, for t = 1 to 58
-   * - 61
+   * - 63
      - ``lnk_end`` with ``lnk_end_slot`` = the event's slot and the three verdicts
-   * - 62
+   * - 64
      - ``evt_read`` with ``evt_read_slot`` = the event's slot
-   * - 118 to 165
-     - ``res_valid`` high. In cycle 118 + qN + k the word is rank k of region (p + q) mod 4
+   * - 120 to 167
+     - ``res_valid`` high. In cycle 120 + qN + k the word is rank k of region (p + q) mod 4
 
 ``lnk_end`` of one window always comes before the first object of the next
 window, and ``evt_window`` of a window always before its first object. An

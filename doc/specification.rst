@@ -6,7 +6,7 @@ ASIC. It receives the objects of one collision event on 12 layer-1 links,
 assigns them to 16 detector regions, keeps the N objects of highest pT in
 each region and sends the 16N survivors on two output links in a fixed
 geometric order. A new event arrives every 60 cycles of the 133.6 MHz core
-clock, and every event leaves with the same latency of 160 cycles. N is 12.
+clock, and every event leaves with the same latency of 162 cycles. N is 12.
 
 The design is built in IHP SG13G2 (kit ``ihp-sg13g2``) and closed at the slow
 corner (1.08 V, 125 C) with 5% on-chip variation. Hold is also closed at the
@@ -213,7 +213,7 @@ the counts of the event being read.
 Read schedule and sorting
 -------------------------
 
-The read schedule of an event starts in window cycle 64. In phase f (0 to 3,
+The read schedule of an event starts in window cycle 66. In phase f (0 to 3,
 12 cycles each) bank j reads region (f + j) mod 4 at entries 0 to 11, one
 entry a cycle. A read is valid only below the committed count of its slot,
 link and region. Each region therefore receives at most one object per cycle,
@@ -320,39 +320,47 @@ at the pins in cycle 0. Each row names where the word is in that cycle.
    * - 0
      - Earliest header at the ``rx`` pins
    * - 1
-     - Header in the receiver's input register, seen by the timer
+     - Header in the receiver's input register, reported to the timer
    * - 2
-     - ``evt_window`` at the partition ports. An object at the pins in cycle t is at the partition ports in cycle t + 2
+     - Header in the timer's input register, lock decided at the timer
+   * - 3
+     - Header in the receiver's check register, window timing from the timer's copy beside the receiver group
+   * - 4
+     - ``evt_window`` at the partition ports. An object at the pins in cycle t is at the partition ports in cycle t + 4
    * - 59
      - Last trailer at the pins, at the latest
-   * - 61
+   * - 63
      - ``lnk_end`` and the verdicts at the partition ports
-   * - 62
+   * - 64
      - ``evt_read`` at the partition ports, counts committed at the end of the cycle
-   * - 64 to 111
+   * - 66 to 113
      - Bank read addresses presented, four phases of 12
-   * - 114
+   * - 116
      - Last insertion (read data register, then new-object register, then the chain)
-   * - 115
+   * - 117
      - Chains copied into the result buffer at the end of the cycle
-   * - 118 to 165
+   * - 120 to 167
      - ``res_`` words at the partition ports, four quarters of 12
-   * - 119, 120
+   * - 121, 122
      - Two ``res_`` pipeline stages in the top
-   * - 121
+   * - 123
      - First unload word in the bank write register, written at the end of the cycle
-   * - 158
-     - First output read address presented (3N + 1 = 37 cycles after 121)
    * - 160
+     - First output read address presented (3N + 1 = 37 cycles after 123)
+   * - 162
      - Output header at the ``tx`` pins
-   * - 161 to 208
+   * - 163 to 210
      - Data words at the ``tx`` pins
-   * - 209
+   * - 211
      - Output trailer at the ``tx`` pins
 
-The latency is 160 cycles against the limit of 170. Ten spare cycles remain
-for pipeline stages on the long wires between partitions, banks and framers.
-Any stage added later must be entered in this table.
+The latency is 162 cycles against the limit of 170. The plan had 160. The
+two stages in cycles 2 and 3 were added after the first placement of the top,
+where the lock decision crossed the die twice in one cycle (from a receiver's
+input register through the timer to the window timing of every receiver
+group) and missed by 2.85 ns. Eight spare cycles remain for pipeline stages on
+the long wires between partitions, banks and framers. Any stage added later
+must be entered in this table.
 
 Configuration ring
 ------------------
@@ -484,8 +492,8 @@ the BIST inputs are tied inactive and the bit masks are tied to all ones.
      - rank 0 to N-1
 
 In a partition bank a write and a read never meet on one address, because
-they always use different slots: event E is written in window cycles 3 to 62
-while event E-1 is read in window cycles 4 to 51 of event E. In a top bank
+they always use different slots: event E is written in window cycles 5 to 64
+while event E-1 is read in window cycles 6 to 53 of event E. In a top bank
 they would meet without the output start rule.
 
 The read clock-to-output is 5.3 to 5.5 ns at the slow corner. Read data
@@ -572,7 +580,7 @@ Budgets
    * - Throughput
      - One event per 60 cycles
    * - Latency
-     - 170 cycles, planned 160
+     - 170 cycles, planned 160, built 162
 
 Every path is timed at the slow corner with scan flops, clock gates, 5% OCV
 and 0.25 ns of uncertainty. Three paths bind. The sort loop runs from an entry

@@ -93,7 +93,7 @@ class Scenario:
 
 
 def output_frame(model, window, link):
-    start = FIRST_START + WINDOW * window + 160
+    start = FIRST_START + WINDOW * window + 162
     return [model.tx[link].get(cycle) for cycle in range(start, start + 4 * N + 2)]
 
 
@@ -363,10 +363,10 @@ def output_layout(bad):
         trailer = (0b10 << 64) | (0xE1 << 56) | (0x2A5 << 44) | (0x800 << 32) | crc
         problems += compare(name + " trailer", words[-1], trailer)
 
-    # valid only in cycles 160 to 209 of the window
+    # valid only in cycles 162 to 211 of the window
     start = FIRST_START
     used = sorted(cycle for cycle in model.tx[0] if cycle < start + 220)
-    problems += compare("tx0 cycles", (used[0] - start, used[-1] - start, len(used)), (160, 209, 50))
+    problems += compare("tx0 cycles", (used[0] - start, used[-1] - start, len(used)), (162, 211, 50))
     return problems
 
 
@@ -414,11 +414,11 @@ def reset_release(bad):
     # output words before the reset stand, none from it on
     scenario = Scenario()
     scenario.frame(3, 0, [obj(10, 10, 10, 10)])
-    low = scenario.start(0) + 160 + (0 if bad else 20)
+    low = scenario.start(0) + 162 + (0 if bad else 20)
     model = scenario.run(resets=[(low, low + 5)])
     cycles = sorted(model.tx[0])
     kept = (cycles[0], cycles[-1]) if cycles else None
-    problems += compare("words kept", kept, (scenario.start(0) + 160, low - 1))
+    problems += compare("words kept", kept, (scenario.start(0) + 162, low - 1))
     problems += compare("lock after the reset", len(model.locks), 1)
     return problems
 
