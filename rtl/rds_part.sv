@@ -48,6 +48,7 @@ module rds_part
 
   logic rst_n;
 
+  logic [1:0] partition;
   logic       window_start;
   logic [1:0] window_slot;
   logic       apply;
@@ -86,6 +87,11 @@ module rds_part
     .scan_mode(scan_mode),
     .sync_rst_n(rst_n)
   );
+
+  // register the strap
+  always_ff @(posedge core_clk) begin
+    partition <= part_id;
+  end
 
   // capture the event strobes and verdicts
   always_ff @(posedge core_clk or negedge rst_n) begin
@@ -180,7 +186,7 @@ module rds_part
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .part_id(part_id),
+    .part_id(partition),
     .load(chain_done),
     .load_slot(read_slot),
     .chain_valid(chain_valid),
@@ -198,7 +204,7 @@ module rds_part
     .clk(core_clk),
     .rst_n(rst_n),
     .scan_en(scan_en),
-    .part_id(part_id),
+    .part_id(partition),
     .chain_in_valid(chain_in_valid),
     .chain_in_write(chain_in_write),
     .chain_in_address(chain_in_address),
