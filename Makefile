@@ -28,7 +28,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/synth_odb.tcl flow/abc.script
 export KIT_CELLS := $(KIT)/cells.tcl
 export BLOCK_VIEWS := $(PART_VIEWS)
 
-.PHONY: all kit rds_part rds_top views ci check-floorplan test-flow early FORCE
+.PHONY: all kit rds_part rds_top views ci verify check-floorplan test-flow early FORCE
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
@@ -135,6 +135,13 @@ early: build/rds_part/4_place.odb build/rds_top/1_synth.odb views
 	$(SIGNOFF) run signoff/rds_part.toml --early build/rds_part/4_place.odb --out build/signoff/rds_part.early
 	$(SIGNOFF) run signoff/rds_top.toml --early build/rds_top/synth.v --out build/signoff/rds_top.early
 
-# The partition through placement with its constraint, macro, supply and
-# floorplan checks, then the early sign-off of both levels.
-ci: build/rds_part/constraints.ok build/rds_part/floorplan.ok test-flow early
+# Model checks, then the lock, the design, the bench, coverage and mutants on
+# the RTL of both levels.
+verify:
+	$(PYTHON) model/test_model.py
+	$(SIGNOFF) run signoff/rds_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/rds_top.verify
+	$(SIGNOFF) run signoff/rds_part.toml --only lock,design,bench --out build/signoff/rds_part.verify
+
+# The RTL checks, the partition through placement with its constraint, macro,
+# supply and floorplan checks, then the early sign-off of both levels.
+ci: verify build/rds_part/constraints.ok build/rds_part/floorplan.ok test-flow early

@@ -231,9 +231,11 @@ Register chain
 
 The chain carries one access at a time from the bridge through the top node
 (node 0) and partitions 0 to 3 (nodes 1 to 4) and back to the bridge. Each
-node registers the chain once. A node that owns the address claims the
-access: for a read it replaces the data with the register's value, for a
-write it writes the data, and in both cases it sets the status to DONE.
+node registers the chain once, and a partition node also registers it at its
+input pins, so that every partition port meets a flop. A node that owns the
+address claims the access: for a read it replaces the data with the
+register's value, for a write it writes the data, and in both cases it sets
+the status to DONE.
 
 .. list-table:: Chain fields
    :header-rows: 1

@@ -49,6 +49,12 @@ module rds_part
   logic rst_n;
 
   logic [1:0] partition;
+
+  logic        access_valid;
+  logic        access_write;
+  logic [11:0] access_address;
+  logic [15:0] access_data;
+  logic [1:0]  access_status;
   logic       window_start;
   logic [1:0] window_slot;
   logic       apply;
@@ -91,6 +97,22 @@ module rds_part
   // register the strap
   always_ff @(posedge core_clk) begin
     partition <= part_id;
+  end
+
+  // capture the register chain
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= chain_in_valid;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    access_write <= chain_in_write;
+    access_address <= chain_in_address;
+    access_data <= chain_in_data;
+    access_status <= chain_in_status;
   end
 
   // capture the event strobes and verdicts
@@ -205,11 +227,11 @@ module rds_part
     .rst_n(rst_n),
     .scan_en(scan_en),
     .part_id(partition),
-    .chain_in_valid(chain_in_valid),
-    .chain_in_write(chain_in_write),
-    .chain_in_address(chain_in_address),
-    .chain_in_data(chain_in_data),
-    .chain_in_status(chain_in_status),
+    .chain_in_valid(access_valid),
+    .chain_in_write(access_write),
+    .chain_in_address(access_address),
+    .chain_in_data(access_data),
+    .chain_in_status(access_status),
     .chain_out_valid(chain_out_valid),
     .chain_out_write(chain_out_write),
     .chain_out_address(chain_out_address),
