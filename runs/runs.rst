@@ -1,0 +1,66 @@
+Runs
+====
+
+One row for each run of the flow that decided something. Timing is at the
+slow corner with 5% derates, scan flops, clock gates and 0.25 ns of
+uncertainty. Before the clock tree the clocks are ideal. Hold, overflow and
+DRC are given from the stage where they are first measured.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC markers
+     - Cell area (um2)
+     - Record
+   * - P1
+     - ``rds_part``
+     - before 1818516
+     - placement
+     - -1.481
+     - -6.420
+     - not run
+     - not run
+     - not run
+     - 428,084
+     - Partition placement: the part_id strap
+   * - P2
+     - ``rds_part``
+     - 865154c
+     - placement
+     - +0.280
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 427,498
+     - Partition placement: the register chain inputs
+   * - P3
+     - ``rds_part``
+     - df4634e
+     - placement
+     - +1.129
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 427,211
+     - Partition placement: the register chain inputs
+   * - T1
+     - ``rds_top``
+     - before 1818516
+     - placement
+     - -3.005
+     - -132.801
+     - not run
+     - not run
+     - not run
+     - 374,432
+     - Top placement: the lock decision
