@@ -119,6 +119,12 @@ def errors_register(link, cause):
     return (TOP_NODE, REG_ERRORS + 8 * link + cause)
 
 
+def below_carry(width, bit, steps):
+    """A counter start that carries into bit on its steps-th increment, with every other bit set."""
+    expect(1 <= steps <= 1 << bit, "%d steps do not fit below bit %d" % (steps, bit))
+    return (((1 << width) - 1) ^ (1 << bit)) - (steps - 1)
+
+
 def overflow_registers():
     return [(1 + partition, REG_OVERFLOW + 4 * link + region)
             for partition in range(PARTITIONS) for link in range(LINKS_PER_PARTITION) for region in range(REGIONS)]
@@ -356,19 +362,35 @@ def case_overflow():
             crc_flip = 0x0100 if (index, link) == (3, 4) else 0
             words = frame(first + index, link, objects, crc_flip=crc_flip)
             stimulus.place(rng, link, start + link % 4, words, start + WINDOW_CYCLES - 1)
-    config = [(1, REG_OVERFLOW + 4 * 1 + 1, 0xFFFF - 25)]
+    saturating = (1, REG_OVERFLOW + 4 * 1 + 1)
     counters = [(TOP_NODE, REG_STATUS), errors_register(4, CRC)] + overflow_registers()
+    case = Case("overflow", events, stimulus, event_start(events), config=[saturating + (0xFFFF - 25,)],
+                counters=counters)
+
+    # Start the other counters a few increments short of the carry into one
+    # of bits 8 to 15, so that the counts cross the carry and go on.
+    unloaded = run(case)
+    starts = {}
+    for index, register in enumerate(overflow_registers()):
+        if register != saturating:
+            bit = 8 + index % 8
+            starts[register] = (bit, below_carry(16, bit, 1 + index // 8))
+    config = case.config + [register + (start,) for register, (_, start) in starts.items()]
 
     def check(model):
         expect(model.partitions[0].overflow[1][1] == 0xFFFF, "the preloaded counter does not saturate")
         covered = {(link // 3, region) for (index, link), region in full.items() if index >= 1}
         expect(len(covered) == 16, "regions without a full link: %d covered" % len(covered))
         expect(model.errors[4][CRC] == 1, "the CRC drop is missing")
-        expect(all(value for partition in model.partitions for row in partition.overflow for value in row),
-               "an overflow counter stays at zero")
+        values = [value for _, _, value in config]
+        expect(len(set(values)) == len(values), "two counters start alike")
+        for register, (bit, start) in starts.items():
+            carry = (start | (1 << bit) - 1) + 1
+            value = model.read(*register)
+            expect(value == start + unloaded.read(*register), "counter %d:%02X saturates" % register)
+            expect(value > carry, "counter %d:%02X stops at %04X, not past its carry" % (register + (value,)))
 
-    return Case("overflow", events, stimulus, event_start(events), config=config, counters=counters,
-                check=check)
+    return replace(case, config=config, check=check)
 
 
 ERROR_PLAN = {
@@ -400,6 +422,16 @@ ERROR_PLAN = {
     (15, 7): "unused_first",
     (15, 10): "count_crc",
     (16, 8): "crc",
+    (1, 2): "late_edge",
+    (2, 5): "late",
+    (4, 9): "late_edge",
+    (5, 0): "late",
+    (6, 11): "late",
+    (8, 1): "late_edge",
+    (9, 10): "late",
+    (10, 8): "late",
+    (13, 6): "late_edge",
+    (14, 4): "late",
 }
 
 
@@ -424,6 +456,8 @@ def send_fault(stimulus, rng, kind, event, link, start, offset):
         stimulus.place(rng, link, start + offset, frame(event, link, objects, count=52 + offset % 2), last)
     elif kind == "late":
         stimulus.place(rng, link, start + 4 + 5 * offset, frame(event, link, objects[:30]), last)
+    elif kind == "late_edge":
+        stimulus.place(rng, link, start + 4, frame(event, link, objects[:30]), last)
     elif kind == "identity_event":
         shift = 1 if event % 2 else -1
         stimulus.place(rng, link, start + offset, frame(event + shift, link, objects), last)
@@ -485,21 +519,36 @@ def case_errors():
             words = frame(event, link, random_objects(rng, count), header_spare=rng.getrandbits(10),
                           trailer_spare=rng.getrandbits(16))
             stimulus.place(rng, link, start + offset, words, start + WINDOW_CYCLES - 1)
-    config = [errors_register(4, LONG) + (254,)]
+    saturating = errors_register(4, LONG)
+
+    # Give every error counter that stands still after the traffic its own
+    # start, below the carry into bit 5, 6 or 7.
+    standing = [errors_register(link, cause) for link in range(LINKS) for cause in range(8) if cause != MISSING]
+    starts = [register for register in standing if register != saturating]
+    config = [saturating + (254,)]
+    config += [register + (below_carry(8, 7 - index % 3, 1 + index // 3),) for index, register in enumerate(starts)]
 
     def counters(model):
         return [(TOP_NODE, REG_STATUS)] + error_registers(model)
 
     expected = {
-        CRC: {1, 6, 8}, COUNT: {2, 10}, LONG: {0, 3, 4, 11}, LATE: {3, 7}, TRUNCATED: {5, 8},
+        CRC: {1, 6, 8}, COUNT: {2, 10}, LONG: {0, 3, 4, 11}, LATE: set(range(LINKS)), TRUNCATED: {5, 8},
         MISSING: {2, 9}, IDENTITY: {1, 4, 6, 10}, FORMAT: {0, 3, 6, 7, 8, 9},
     }
     details = {
         (LONG, "count over 52"), (LONG, "object 53"), (IDENTITY, "event number"), (IDENTITY, "link number"),
         (FORMAT, "word before the header"), (FORMAT, "unused code"), (FORMAT, "second header"),
+        (LATE, "header in cycle 4"),
     }
 
     def check(model):
+        expect(model.locks == [(event_start(1), 0, first + 1)], "lock at %s" % model.locks)
+        values = [value for _, _, value in config]
+        expect(len(set(values)) == len(values), "two error counters start alike")
+        expect(set(counters(model)[1:]) == set(standing), "an error counter is not read back")
+        late_in_lock = [link for number, _, link, verdict, _ in model.verdicts
+                        if number == first + 1 and verdict == LATE]
+        expect(late_in_lock == [2], "no LATE drop in the window of the lock")
         traffic = [verdict for verdict in model.verdicts if (verdict[0] - first) % 4096 <= events]
         for cause, links in expected.items():
             seen = {link for _, _, link, verdict, _ in traffic if verdict == cause and link in links}
@@ -778,9 +827,11 @@ def case_core_reset():
     config = [(TOP_NODE, REG_LINK_MASK, 1 << masked)] + boundary_writes([DEFAULT_BOUNDARIES, DEFAULT_BOUNDARIES,
                                                                         (-50, 20, 90), DEFAULT_BOUNDARIES])
     resets = [(low, high)]
-    counters = [(TOP_NODE, REG_STATUS), (TOP_NODE, REG_LINK_MASK), errors_register(2, CRC)]
-    counters += [errors_register(masked, cause) for cause in (0, 1, 7)]
-    counters += boundary_registers() + overflow_registers()
+
+    def counters(model):
+        registers = [(TOP_NODE, REG_STATUS), (TOP_NODE, REG_LINK_MASK)]
+        registers += error_registers(model, samples_per_link=8)
+        return registers + boundary_registers() + overflow_registers()
 
     def check(model):
         locks = [cycle for cycle, _, _ in model.locks]

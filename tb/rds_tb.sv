@@ -13,6 +13,7 @@ module rds_tb;
   localparam int MAX_LINES = 1024;
   localparam int MAX_PACKETS = 4096;
   localparam int MAX_ERRORS = 20;
+  localparam int COUNTERS = 8 * LINKS + 12 * PARTITIONS;
 
   // timing
   localparam real RING_HALF = 25.0;
@@ -920,12 +921,45 @@ module rds_tb;
 
   // core reset run
 
+  // distinct counter values
+  function automatic logic [15:0] error_pattern(input int index);
+    return {8'(index) ^ 8'hC3, 8'(37 * index + 11)};
+  endfunction
+
+  function automatic logic [15:0] overflow_pattern(input int index);
+    return 16'(16'h2F59 * index + 16'h1234);
+  endfunction
+
+  // Load every error and overflow counter with a value of its own before
+  // reading any back, so that two counters on one address show.
+  task automatic counter_sweep();
+    for (int index = 0; index < 8 * LINKS; index++)
+      ring_write(NODE_TOP, REG_ERRORS + 8'(index), error_pattern(index), STATUS_OK);
+    for (int index = 0; index < 12 * PARTITIONS; index++)
+      ring_write(4'(1 + index / 12), REG_OVERFLOW + 8'(index % 12), overflow_pattern(index), STATUS_OK);
+    for (int index = 0; index < 8 * LINKS; index++)
+      ring_expect(NODE_TOP, REG_ERRORS + 8'(index), {8'h00, error_pattern(index)[7:0]});
+    for (int index = 0; index < 12 * PARTITIONS; index++)
+      ring_expect(4'(1 + index / 12), REG_OVERFLOW + 8'(index % 12), overflow_pattern(index));
+    $display("every error and overflow counter written and read back");
+  endtask
+
+  // check that the core reset cleared them
+  task automatic expect_counters_clear();
+    for (int index = 0; index < 8 * LINKS; index++)
+      ring_expect(NODE_TOP, REG_ERRORS + 8'(index), 16'h0000);
+    for (int index = 0; index < 12 * PARTITIONS; index++)
+      ring_expect(4'(1 + index / 12), REG_OVERFLOW + 8'(index % 12), 16'h0000);
+    $display("every error and overflow counter reads zero after the core resets");
+  endtask
+
   task automatic core_reset_preamble();
     int tag;
     int held;
     logic [3:0] status;
     logic [15:0] value;
     ring_expect(NODE_TOP, REG_RANKS, 16'(RANKS));
+    counter_sweep();
 
     // hold the core in reset while requests arrive
     @(posedge core_clk);
@@ -978,6 +1012,7 @@ module rds_tb;
       ring_expect(NODE_TOP, REG_RANKS, 16'(RANKS));
     end
     ring_expect(NODE_TOP, REG_STATUS, 16'h0000);
+    expect_counters_clear();
     $display("core reset checks of the ring done");
   endtask
 
@@ -1430,7 +1465,7 @@ module rds_tb;
     if (test_name == "ring" || test_name == "ring_reset")
       limit = limit + 40000.0;
     if (test_name == "core_reset")
-      limit = limit + 20000.0;
+      limit = limit + 20000.0 + 160.0 * real'(3 * COUNTERS) * core_period;
     #(limit);
     fail($sformatf("watchdog: the run did not end within %.0f ns", limit));
     finish_run();
