@@ -395,7 +395,7 @@ Requests that meet
    * - Overflow counter write and increment in one cycle
      - The write wins, the increment is lost
    * - Error counter write near an increment
-     - Never in one cycle. A write that lands before the counter's increment (up to 16 cycles after the window ends) is incremented, a later one stands
+     - Never in one cycle. A write that lands before the counter's increment (up to 18 cycles after the window ends) is incremented, a later one stands
    * - LINK_MASK write while a window is open
      - The receivers take the new mask from the cycle after the write. A link masked before its window ends commits zero and counts nothing for that window
    * - Re-lock request in the last cycle of a window

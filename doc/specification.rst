@@ -184,7 +184,7 @@ window of a masked link is dropped without a cause. Its words are ignored, and
 the timer ignores its headers.
 
 Each cause is counted per link in an 8-bit saturating counter. The counters
-are incremented one link a cycle in the 16 cycles after the window ends. A masked link
+are incremented one link a cycle in the 18 cycles after the window ends. A masked link
 counts nothing. The event's error flags (bit j set when link j's frame was
 dropped with a cause) travel with the event's slot to the output trailer.
 
@@ -615,4 +615,6 @@ nearest the budget.
 
 The top's own logic came to 13,762 cells at its first synthesis, against the
 planned 12,000. The plan's split had no line for the 96 error counters (768
-flops and about 2,000 cells), which take the difference.
+flops and about 2,000 cells), which take the difference. The two stages on
+the lock path (see Latency budget) add 1,020 registers in the receivers and
+at the timer, which brings the top to 15,099 cells.

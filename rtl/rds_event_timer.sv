@@ -8,7 +8,6 @@ module rds_event_timer
 
   // header sightings from the receivers
   input  logic [LINKS-1:0]      header_seen,
-  input  logic [LINKS-1:0]      header_match,
   input  logic [12*LINKS-1:0]   header_event,
 
   // commands and status
@@ -50,13 +49,23 @@ module rds_event_timer
   localparam logic [5:0] LAST_CYCLE = 6'(EVENT_CYCLES - 1);
   localparam logic [5:0] LATE_CYCLE = 6'd4;
 
+  logic [LINKS-1:0]       sighting_valid;
+  logic [LINKS-1:0][11:0] sighting_event;
+  logic                   relock_delayed;
+  logic                   apply_delayed;
+
   mode_t       mode;
   logic [5:0]  cycle;
   logic [11:0] event_number;
   logic        pending;
+  logic        strobe_open;
+  logic        strobe_apply;
+  logic        strobe_end;
+  logic [11:0] strobe_event;
   logic        read_due;
   logic [11:0] read_event;
 
+  logic [LINKS-1:0] sighting_match;
   logic [11:0] lowest_event;
   logic        lowest_match;
   logic        note_now;
@@ -72,27 +81,55 @@ module rds_event_timer
   logic [3:0][9:0]       record_upper;
   logic [3:0][LINKS-1:0] record_drops;
 
+  // Register the sightings and the commands at the timer. The commands are
+  // delayed a cycle with the sightings, so that a command meets the word of
+  // the pin cycle in which it was written.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sighting_valid <= '0;
+      relock_delayed <= 1'b0;
+      apply_delayed <= 1'b0;
+    end else begin
+      sighting_valid <= header_seen;
+      relock_delayed <= relock;
+      apply_delayed <= apply_request;
+    end
+  end
+
+  // The keep attribute stops synthesis from merging the event registers with
+  // the receivers' held words, which sit millimetres away.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    sighting_event <= header_event;
+  end
+
+  // While armed the event number holds the noted number plus one, so each
+  // link's lock compare is against a register, ahead of the select.
+  for (genvar link = 0; link < LINKS; link++) begin : g_match
+    assign sighting_match[link] = sighting_event[link] == event_number;
+  end
+
   // pick the lowest-numbered link's header
   always_comb begin
     lowest_event = '0;
     lowest_match = 1'b0;
     for (int link = LINKS - 1; link >= 0; link--) begin
-      if (header_seen[link]) begin
-        lowest_event = header_event[12*link +: 12];
-        lowest_match = header_match[link];
+      if (sighting_valid[link]) begin
+        lowest_event = sighting_event[link];
+        lowest_match = sighting_match[link];
       end
     end
   end
 
   // note the first header, lock to the next event
-  assign note_now = mode == TIMER_EMPTY && |header_seen && !relock;
-  assign lock_now = mode == TIMER_ARMED && lowest_match && !relock;
+  assign note_now = mode == TIMER_EMPTY && |sighting_valid && !relock_delayed;
+  assign lock_now = mode == TIMER_ARMED && lowest_match && !relock_delayed;
   assign window_end = mode == TIMER_LOCKED && cycle == LAST_CYCLE;
-  assign window_open = lock_now || (mode == TIMER_LOCKED && cycle == 6'd0 && !relock);
+  assign window_open = lock_now || (mode == TIMER_LOCKED && cycle == 6'd0 && !relock_delayed);
 
   always_comb begin
     mode_next = mode;
-    if (relock) begin
+    if (relock_delayed) begin
       mode_next = TIMER_EMPTY;
     end else if (note_now) begin
       mode_next = TIMER_ARMED;
@@ -101,11 +138,10 @@ module rds_event_timer
     end
   end
 
-  // The cycle counter follows the word in the receivers' input registers,
-  // one cycle behind the pins, so the lock header's word is cycle 0. While
-  // unlocked it stays at 0, so that the receivers take every cycle as the
-  // first of a window and have the frame state ready in the cycle after a
-  // lock.
+  // The cycle counter follows the sightings, two cycles behind the pins, so
+  // the lock header's word is cycle 0. While unlocked it stays at 0, so that
+  // the receivers take every cycle as the first of a window and have the
+  // frame state ready in the cycle after a lock.
   always_comb begin
     if (lock_now) begin
       cycle_next = 6'd1;
@@ -143,8 +179,8 @@ module rds_event_timer
   // Carry out an apply at once while unlocked, else hold it to the next
   // window start. A pending apply also waits through a re-lock, so that it
   // lands with the first window of the new lock.
-  assign apply_any = apply_request || pending;
-  assign apply_now = (apply_request && (mode != TIMER_LOCKED || relock)) || (apply_any && window_open);
+  assign apply_any = apply_delayed || pending;
+  assign apply_now = (apply_delayed && (mode != TIMER_LOCKED || relock_delayed)) || (apply_any && window_open);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -156,11 +192,31 @@ module rds_event_timer
 
   assign apply_pending = pending;
 
+  // Hold the strobes a cycle at the timer, since the receivers check a word
+  // a cycle after its decision.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      strobe_open <= 1'b0;
+      strobe_apply <= 1'b0;
+      strobe_end <= 1'b0;
+    end else begin
+      strobe_open <= window_open;
+      strobe_apply <= apply_now;
+      strobe_end <= window_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    strobe_event <= event_number;
+  end
+
   // The window timing and the strobes are registered once per partition, so
   // that each copy can be placed beside its receivers and its partition. The
   // keep attribute on their processes stops synthesis from merging them.
   for (genvar copy = 0; copy < PARTS; copy++) begin : g_copy
-    // drive the receiver group
+    // Drive the receiver group from the state before this cycle's decision,
+    // which is the window timing of the word that the receivers check in the
+    // next cycle.
     (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -169,10 +225,10 @@ module rds_event_timer
         window_early[copy] <= 1'b1;
         window_event[12*copy +: 12] <= 12'd0;
       end else begin
-        window_first[copy] <= cycle_next == 6'd0;
-        window_last[copy] <= cycle_next == LAST_CYCLE;
-        window_early[copy] <= cycle_next < LATE_CYCLE;
-        window_event[12*copy +: 12] <= event_next;
+        window_first[copy] <= cycle == 6'd0;
+        window_last[copy] <= cycle == LAST_CYCLE;
+        window_early[copy] <= cycle < LATE_CYCLE;
+        window_event[12*copy +: 12] <= event_number;
       end
     end
 
@@ -185,10 +241,10 @@ module rds_event_timer
         evt_read[copy] <= 1'b0;
         lnk_end[copy] <= 1'b0;
       end else begin
-        evt_window[copy] <= window_open;
-        evt_apply[copy] <= apply_now;
+        evt_window[copy] <= strobe_open;
+        evt_apply[copy] <= strobe_apply;
         evt_read[copy] <= read_due;
-        lnk_end[copy] <= window_end;
+        lnk_end[copy] <= strobe_end;
       end
     end
 
@@ -196,7 +252,7 @@ module rds_event_timer
     // since each strobe takes the current event's slot in its own cycle.
     (* keep *)
     always_ff @(posedge clk) begin
-      evt_slot[2*copy +: 2] <= event_number[1:0];
+      evt_slot[2*copy +: 2] <= strobe_event[1:0];
       evt_read_slot[2*copy +: 2] <= evt_slot[2*copy +: 2];
     end
 
@@ -208,12 +264,12 @@ module rds_event_timer
     if (!rst_n) begin
       read_due <= 1'b0;
     end else begin
-      read_due <= window_end;
+      read_due <= strobe_end;
     end
   end
 
   always_ff @(posedge clk) begin
-    read_event <= event_number;
+    read_event <= strobe_event;
   end
 
   // record each closed window's event number and error flags by slot

@@ -23,7 +23,6 @@ module rds_link_rx
 
   // header sightings to the event timer
   output logic        header_seen,
-  output logic        header_match,
   output logic [11:0] header_event,
 
   // stream to the partition
@@ -46,6 +45,12 @@ module rds_link_rx
   logic        word_valid;
   logic [33:0] word;
   logic        masked;
+  logic        held_valid;
+  logic [33:0] held_word;
+  logic        held_masked;
+  logic        check_valid;
+  logic [33:0] check_word;
+  logic        check_masked;
   frame_t      frame;
   logic [2:0]  cause;
   logic [5:0]  objects;
@@ -59,6 +64,7 @@ module rds_link_rx
   frame_t      frame_now;
   frame_t      frame_next;
   logic [2:0]  cause_next;
+  logic        header_match;
   logic        identity_ok;
   logic        accept;
   logic        forward;
@@ -96,22 +102,49 @@ module rds_link_rx
     word <= rx_data;
   end
 
-  // decode the word
-  assign present = word_valid && !masked;
-  assign is_header = present && word[33:32] == CODE_HEADER;
-  assign is_object = present && word[33:32] == CODE_OBJECT;
-  assign is_trailer = present && word[33:32] == CODE_TRAILER;
-
   // report headers to the timer
-  assign header_seen = is_header;
+  assign header_seen = word_valid && !masked && word[33:32] == CODE_HEADER;
   assign header_event = word[31:20];
-  assign header_match = word[31:20] == window_event;
+
+  // The word waits two cycles while the timer registers the sightings and
+  // decides, so that it meets that decision's window timing at the check.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_masked <= 1'b0;
+      check_valid <= 1'b0;
+      check_masked <= 1'b0;
+    end else begin
+      held_valid <= word_valid;
+      held_masked <= masked;
+      check_valid <= held_valid;
+      check_masked <= held_masked;
+    end
+  end
+
+  // The keep attribute stops synthesis from merging the held event number
+  // with the timer's sighting register, which sits millimetres away.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    held_word <= word;
+  end
+
+  always_ff @(posedge clk) begin
+    check_word <= held_word;
+  end
+
+  // decode the word
+  assign present = check_valid && !check_masked;
+  assign is_header = present && check_word[33:32] == CODE_HEADER;
+  assign is_object = present && check_word[33:32] == CODE_OBJECT;
+  assign is_trailer = present && check_word[33:32] == CODE_TRAILER;
 
   // start each window empty
   assign frame_now = window_first ? FRAME_EMPTY : frame;
 
   // check the frame, first fault decides
-  assign identity_ok = header_match && word[19:16] == 4'(LINK);
+  assign header_match = check_word[31:20] == window_event;
+  assign identity_ok = header_match && check_word[19:16] == 4'(LINK);
 
   always_comb begin
     frame_next = frame_now;
@@ -146,7 +179,7 @@ module rds_link_rx
           end else if (objects != header_count) begin
             frame_next = FRAME_DROP;
             cause_next = 3'(CAUSE_COUNT);
-          end else if (word[15:0] != crc) begin
+          end else if (check_word[15:0] != crc) begin
             frame_next = FRAME_DROP;
             cause_next = 3'(CAUSE_CRC);
           end else begin
@@ -183,7 +216,7 @@ module rds_link_rx
   // from the register and the part from the word are formed apart, and the
   // late accept decision only selects the start value in front of the last
   // XOR.
-  assign crc_from_word = crc_step(16'h0000, word[31:0]);
+  assign crc_from_word = crc_step(16'h0000, check_word[31:0]);
   assign crc_from_state = crc_step(crc, 32'd0);
   assign crc_next = crc_from_word ^ (accept ? CRC_START : crc_from_state);
 
@@ -208,7 +241,7 @@ module rds_link_rx
   );
 
   always_ff @(posedge count_clk) begin
-    header_count <= word[5:0];
+    header_count <= check_word[5:0];
   end
 
   // pass objects on
@@ -221,7 +254,7 @@ module rds_link_rx
   end
 
   always_ff @(posedge clk) begin
-    lnk_object <= word[31:0];
+    lnk_object <= check_word[31:0];
   end
 
   // give the verdict at the window end
@@ -237,13 +270,13 @@ module rds_link_rx
     if (!rst_n) begin
       drop_valid <= 1'b0;
     end else begin
-      drop_valid <= window_last && !masked && frame_next != FRAME_COMMIT;
+      drop_valid <= window_last && !check_masked && frame_next != FRAME_COMMIT;
     end
   end
 
   always_ff @(posedge clk) begin
     drop_cause <= verdict_cause;
-    lnk_verdict <= !masked && frame_next == FRAME_COMMIT;
+    lnk_verdict <= !check_masked && frame_next == FRAME_COMMIT;
   end
 
 endmodule
