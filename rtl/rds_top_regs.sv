@@ -146,16 +146,20 @@ module rds_top_regs
     end
   end
 
-  // hold the window's drop causes
+  // hold the window's drop causes, the next link's cause lowest
   rds_clock_gate u_report_gate (
     .clk(clk),
-    .enable(|drop_valid),
+    .enable(|drop_valid || count_step),
     .scan_en(scan_en),
     .gated_clk(report_clk)
   );
 
   always_ff @(posedge report_clk) begin
-    report_cause <= drop_cause;
+    if (|drop_valid) begin
+      report_cause <= drop_cause;
+    end else begin
+      report_cause <= report_cause >> 3;
+    end
   end
 
   // The drops of a window are counted one link a cycle through the read
@@ -164,7 +168,7 @@ module rds_top_regs
   // way to the counter, so that the walk never reads a stale value.
   assign count_step = |report_valid && !chain_in_valid && !chain_out_valid;
   assign count_valid = count_step && report_valid[0];
-  assign count_cause = report_cause[3*report_link +: 3];
+  assign count_cause = report_cause[2:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
