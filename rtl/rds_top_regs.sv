@@ -38,6 +38,12 @@ module rds_top_regs
   localparam logic [7:0] REG_BOUNDARY_LAST = 8'h02;
   localparam int COUNTERS = LINKS * CAUSES;
 
+  logic        access_valid;
+  logic        access_write;
+  logic [11:0] access_address;
+  logic [15:0] access_data;
+  logic [1:0]  access_status;
+
   logic [3:0]  node;
   logic [7:0]  register;
   logic [7:0]  error_offset;
@@ -55,6 +61,7 @@ module rds_top_regs
   logic [3*LINKS-1:0] report_cause;
   logic [3:0]         report_link;
   logic               report_clk;
+  logic [LINKS-1:0]   report_next;
   logic               count_step;
   logic               count_valid;
   logic [2:0]         count_cause;
@@ -66,18 +73,34 @@ module rds_top_regs
   logic [6:0]         update_index;
   logic [7:0]         update_value;
 
+  // capture the access
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_valid <= 1'b0;
+    end else begin
+      access_valid <= chain_in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    access_write <= chain_in_write;
+    access_address <= chain_in_address;
+    access_data <= chain_in_data;
+    access_status <= chain_in_status;
+  end
+
   // decode the access
-  assign node = chain_in_address[11:8];
-  assign register = chain_in_address[7:0];
+  assign node = access_address[11:8];
+  assign register = access_address[7:0];
   assign error_offset = register - REG_ERRORS;
   assign error_index = error_offset[6:0];
   assign is_error = register >= REG_ERRORS && error_offset < 8'(COUNTERS);
-  assign unclaimed = chain_in_valid && chain_in_status == CHAIN_UNCLAIMED;
+  assign unclaimed = access_valid && access_status == CHAIN_UNCLAIMED;
   assign claim = unclaimed && node == 4'd0 && (register <= REG_RANKS || is_error);
-  assign claim_write = claim && chain_in_write;
+  assign claim_write = claim && access_write;
 
   // refuse boundary writes while an apply is pending
-  assign refuse = unclaimed && chain_in_write && apply_pending
+  assign refuse = unclaimed && access_write && apply_pending
                && node >= 4'd1 && node <= 4'(PARTS) && register <= REG_BOUNDARY_LAST;
 
   // read the register
@@ -95,24 +118,24 @@ module rds_top_regs
     if (!rst_n) begin
       chain_out_valid <= 1'b0;
     end else begin
-      chain_out_valid <= chain_in_valid;
+      chain_out_valid <= access_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    chain_out_write <= chain_in_write;
-    chain_out_address <= chain_in_address;
+    chain_out_write <= access_write;
+    chain_out_address <= access_address;
     if (claim) begin
       chain_out_status <= CHAIN_DONE;
     end else if (refuse) begin
       chain_out_status <= CHAIN_REFUSED;
     end else begin
-      chain_out_status <= chain_in_status;
+      chain_out_status <= access_status;
     end
-    if (claim && !chain_in_write) begin
+    if (claim && !access_write) begin
       chain_out_data <= read_value;
     end else begin
-      chain_out_data <= chain_in_data;
+      chain_out_data <= access_data;
     end
   end
 
@@ -122,8 +145,8 @@ module rds_top_regs
       relock <= 1'b0;
       apply_request <= 1'b0;
     end else begin
-      relock <= claim_write && register == REG_COMMAND && chain_in_data[0];
-      apply_request <= claim_write && register == REG_COMMAND && chain_in_data[1];
+      relock <= claim_write && register == REG_COMMAND && access_data[0];
+      apply_request <= claim_write && register == REG_COMMAND && access_data[1];
     end
   end
 
@@ -142,7 +165,7 @@ module rds_top_regs
     if (!rst_n) begin
       link_mask <= '0;
     end else begin
-      link_mask <= chain_in_data[LINKS-1:0];
+      link_mask <= access_data[LINKS-1:0];
     end
   end
 
@@ -165,21 +188,35 @@ module rds_top_regs
   // The drops of a window are counted one link a cycle through the read
   // multiplexer. An access on the chain takes the multiplexer first, and the
   // walk also waits in the next cycle, while a chain write is still on its
-  // way to the counter, so that the walk never reads a stale value.
-  assign count_step = |report_valid && !chain_in_valid && !chain_out_valid;
-  assign count_valid = count_step && report_valid[0];
+  // way to the counter, so that the walk never reads a stale value. The turn
+  // is decided a cycle ahead from the access entering the stage, so that the
+  // multiplexer's select comes from a register.
   assign count_cause = report_cause[2:0];
+  assign count_valid = count_step && report_valid[0];
+
+  always_comb begin
+    if (|drop_valid) begin
+      report_next = drop_valid;
+    end else if (count_step) begin
+      report_next = report_valid >> 1;
+    end else begin
+      report_next = report_valid;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      count_step <= 1'b0;
       report_valid <= '0;
       report_link <= 4'd0;
-    end else if (|drop_valid) begin
-      report_valid <= drop_valid;
-      report_link <= 4'd0;
-    end else if (count_step) begin
-      report_valid <= report_valid >> 1;
-      report_link <= report_link + 4'd1;
+    end else begin
+      count_step <= |report_next && !chain_in_valid && !access_valid;
+      report_valid <= report_next;
+      if (|drop_valid) begin
+        report_link <= 4'd0;
+      end else if (count_step) begin
+        report_link <= report_link + 4'd1;
+      end
     end
   end
 
@@ -209,7 +246,7 @@ module rds_top_regs
 
   always_ff @(posedge clk) begin
     update_index <= count_step ? {report_link, count_cause} : error_index;
-    update_value <= count_step ? bumped : chain_in_data[7:0];
+    update_value <= count_step ? bumped : access_data[7:0];
   end
 
   // load the counters
