@@ -64,3 +64,25 @@ DRC are given from the stage where they are first measured.
      - not run
      - 374,432
      - Top placement: the lock decision
+   * - T2
+     - ``rds_top``
+     - ebf302e
+     - placement
+     - -1.496
+     - -16.988
+     - not run
+     - not run
+     - not run
+     - 450,728
+     - Top placement: the lock decision
+   * - T3
+     - ``rds_top``
+     - 8997ef6
+     - placement
+     - -0.242
+     - -1.054
+     - not run
+     - not run
+     - not run
+     - 449,140
+     - Top placement: the lock decision

@@ -32,3 +32,56 @@ decided there from registered inputs and sent to the receiver groups through
 registered copies, and each receiver checks the word two stages after its
 input register. The latency grows from 160 to 162 cycles, within the limit
 of 170.
+
+T2 placed commit ebf302e. The lock path left the worst paths, and the next
+one was local to the top registers::
+
+  Startpoint: u_top_regs.report_valid[8]$_DFFE_PN0P_
+  Endpoint: u_top_regs.update_value[0]$_DFF_P_
+     8.366   data arrival time
+    -1.496   slack (VIOLATED)
+
+The error counter walk decided its turn in the cycle, from an OR of the held
+drops and the chain valid, and that decision fanned out to the select of the
+96:1 counter multiplexer ahead of the increment. The held causes now shift
+so that the current one comes from a register (70ac7ac), and the top node
+registers each access at its input and decides the walk's turn a cycle
+ahead (8997ef6). T3 placed the result. Its worst paths are inside the timer,
+from the noted event number through the lock compare to the apply state::
+
+  Startpoint: u_timer.event_number[8]$_DFFE_PN0P_
+  Endpoint: apply_pending$_DFF_PN0_
+     7.118   data arrival time
+    -0.242   slack (VIOLATED)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Setup WNS (ns)
+     - Setup TNS (ns)
+     - Cell area (um2)
+     - Cells placed
+   * - T1
+     - before 1818516
+     - -3.005
+     - -132.801
+     - 374,432
+     - 18,482
+   * - T2
+     - ebf302e
+     - -1.496
+     - -16.988
+     - 450,728
+     - 20,854
+   * - T3
+     - 8997ef6
+     - -0.242
+     - -1.054
+     - 449,140
+     - 20,903
+
+T3 is within 5% of the period (0.37 ns). The remaining paths are local to
+the timer and are left for the clock tree and routing passes. Hold was not
+checked in these runs. The cell area includes the four top banks.
