@@ -508,6 +508,11 @@ RTL freeze so that each partition's standard cells and macros fill 52% of its
 core, and it never grows after that. The length is 200 + 4 partition widths +
 3 channels of 30 + 60 um.
 
+The first synthesis of the partition sets the trial width. Its standard cells
+and three banks fill 52% of a 900 um high core that is 1,515.84 um wide, so
+the die is 200 + 4 x 1,515.84 + 90 + 60 = 6,413.36 um long, a ratio of 5.0.
+This length holds until RTL freeze.
+
 From south to north there are three bands. The south band (0 to 270 um)
 holds the four top banks in one row on the south edge, mirrored so their pins
 face north, two west and two east of a 200 um gap at the die centre. The gap
