@@ -1,0 +1,58 @@
+# Design checks beyond sign-off
+
+# Each target runs one of the project's own checks on what the flow and
+# sign-off have built; a script names each input that is not there yet and
+# fails. Extra arguments pass through the variables below, for example
+#   make scan-shift-rds_part SCAN_SHIFT_ARGS="--netlist build/rds_part/4_place.odb"
+
+PYTHON ?= python3
+SCAN_SHIFT_ARGS ?=
+FOUR_STATE_ARGS ?=
+CLOCK_SKEW_ARGS ?=
+FLAT_TIMING_ARGS ?=
+PARTITION_AREA_ARGS ?=
+RC_FIT_ARGS ?=
+
+.PHONY: checks scan-shift scan-shift-rds_part scan-shift-rds_top four-state four-state-rds_part four-state-rds_top \
+  four-state-synth four-state-synth-rds_part four-state-synth-rds_top clock-skew flat-timing partition-area \
+  rc-fit rc-check
+
+checks: scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check
+
+# scan chains of each level, shifted in Icarus
+scan-shift: scan-shift-rds_part scan-shift-rds_top
+scan-shift-rds_part:
+	$(PYTHON) scripts/scan_shift.py rds_part $(SCAN_SHIFT_ARGS)
+scan-shift-rds_top:
+	$(PYTHON) scripts/scan_shift.py rds_top $(SCAN_SHIFT_ARGS)
+
+# outputs after reset, on the final and the synthesised netlists
+four-state: four-state-rds_part four-state-rds_top
+four-state-rds_part:
+	$(PYTHON) scripts/four_state.py rds_part $(FOUR_STATE_ARGS)
+four-state-rds_top:
+	$(PYTHON) scripts/four_state.py rds_top $(FOUR_STATE_ARGS)
+
+four-state-synth: four-state-synth-rds_part four-state-synth-rds_top
+four-state-synth-rds_part:
+	$(PYTHON) scripts/four_state.py rds_part --synthesised $(FOUR_STATE_ARGS)
+four-state-synth-rds_top:
+	$(PYTHON) scripts/four_state.py rds_top --synthesised $(FOUR_STATE_ARGS)
+
+# flat clock arrival and timing of the top with its partitions
+clock-skew:
+	$(PYTHON) scripts/clock_skew.py $(CLOCK_SKEW_ARGS)
+
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py $(FLAT_TIMING_ARGS)
+
+# partition utilisation and channels
+partition-area:
+	$(PYTHON) scripts/partition_area.py $(PARTITION_AREA_ARGS)
+
+# Fit the wire RC file from the routed partition, or judge the committed one.
+rc-fit:
+	$(PYTHON) scripts/rc_fit.py $(RC_FIT_ARGS)
+
+rc-check:
+	$(PYTHON) scripts/rc_fit.py --check-only $(RC_FIT_ARGS)
