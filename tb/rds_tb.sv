@@ -68,9 +68,9 @@ module rds_tb;
 
   // ports
   logic core_clk = 1'b0;
-  logic core_rst_n = 1'b0;
+  logic core_rst_n = 1'b1;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic ring_in_valid = 1'b0;
   logic [15:0] ring_in_data = '0;
   logic ring_out_valid;
@@ -853,7 +853,12 @@ module rds_tb;
   // resets
 
   task automatic reset_both();
+    // Drop both resets before the first clock edge. The falling edge lets the
+    // asynchronous resets act at once from any start state, which a reset
+    // that is low from time zero would not do.
+    #1;
     core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     ring_reset_items(4);
     repeat (3)
       @(posedge core_clk);
