@@ -10,16 +10,25 @@ RTL_DIR ?= rtl
 FLOW := build/flow
 KIT := $(FLOW)/kit
 PART_VIEWS := build/rds_part
+PART_EARLY := build/rds_part/placed
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 YOSYS := yosys -q
 SIGNOFF := signoff
 
-# RTL, package first
+# RTL, package first. The partition reads only the files that its design
+# file lists, so that a change elsewhere leaves the hardened block alone.
 RTL := $(RTL_DIR)/rds_pkg.sv $(filter-out $(RTL_DIR)/rds_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+RTL_rds_top := $(RTL)
+RTL_rds_part := $(patsubst rtl/%,$(RTL_DIR)/%,$(shell $(PYTHON) -c \
+  'import json; print(" ".join(json.load(open("designs/rds_part.json"))["files"]))'))
 
 # kit views that the set-up reads
 PLATFORM := $(FLOW_HOME)/platforms/ihp-sg13g2
 LIBERTY_SLOW := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAM := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+BANK := RM_IHPSG13_2P_256x32_c2_bm_bist
+KIT_LEF := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(SRAM)/lef/$(BANK).lef
+KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(BANK).gds
 
 # scripts that every OpenROAD stage reads
 COMMON := flow/lib.tcl flow/kit.tcl $(KIT)/cells.tcl
@@ -28,7 +37,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/synth_odb.tcl flow/abc.script
 export KIT_CELLS := $(KIT)/cells.tcl
 export BLOCK_VIEWS := $(PART_VIEWS)
 
-.PHONY: all kit rds_part rds_top views ci verify check-floorplan test-flow early FORCE
+.PHONY: all kit rds_part rds_top views ci verify check-floorplan check-scan test-flow early signoff FORCE
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
@@ -44,19 +53,22 @@ $(KIT)/cells.key: flow/kit_cells.py $(LIBERTY_SLOW)
 $(KIT)/cells.tcl: $(KIT)/cells.key
 	$(PYTHON) flow/kit_cells.py $(LIBERTY_SLOW) $(KIT)
 
-# Stages of one level: $(1) is the level, $(2) what its stages also read and
-# $(3) the block views that its picture needs.
+# Stages of one level: $(1) is the level, $(2) the block views that its
+# stages read and $(3) the blocks' layouts.
 define level_stages
-build/$(1)/1_synth.key: $(RTL) $(SYNTH_SCRIPTS) $(COMMON) flow/$(1)/settings.tcl $(2)
-build/$(1)/1_synth.key: private KEY_TEXT = $(RTL)
-build/$(1)/synth.v: build/$(1)/1_synth.odb
-build/$(1)/1_synth.odb: build/$(1)/1_synth.key
+build/$(1)/synth.key: $(RTL_$(1)) $(SYNTH_SCRIPTS) $(COMMON) flow/$(1)/settings.tcl
+build/$(1)/synth.key: private KEY_TEXT = $(RTL_$(1))
+build/$(1)/synth.v: build/$(1)/synth.key
 	@echo "== $(1): synthesis"
-	LEVEL=$(1) OUT=build/$(1) RTL="$(RTL)" $(YOSYS) -c flow/synth.tcl -l build/$(1)/synth.log >/dev/null
+	LEVEL=$(1) OUT=build/$(1) RTL="$(RTL_$(1))" $(YOSYS) -c flow/synth.tcl -l build/$(1)/synth.log >/dev/null
+
+build/$(1)/1_synth.key: build/$(1)/synth.v flow/synth_odb.tcl $(COMMON) flow/$(1)/settings.tcl $(2)
+build/$(1)/1_synth.odb: build/$(1)/1_synth.key
+	@echo "== $(1): netlist into the database"
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/synth_odb.tcl > build/$(1)/synth_odb.log
 
-build/$(1)/2_floorplan.key: build/$(1)/synth.v flow/$(1)/floorplan.tcl flow/tracks.tcl \
-  $(COMMON) flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2) | build/$(1)/1_synth.odb
+build/$(1)/2_floorplan.key: build/$(1)/1_synth.odb flow/$(1)/floorplan.tcl flow/tracks.tcl \
+  $(COMMON) flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
 build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.key
 	@echo "== $(1): floorplan"
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/floorplan.tcl > build/$(1)/floorplan.log
@@ -67,12 +79,49 @@ build/$(1)/3_pdn.odb: build/$(1)/3_pdn.key
 	@echo "== $(1): power grid"
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/pdn.tcl > build/$(1)/pdn.log
 
-build/$(1)/4_place.key: build/$(1)/3_pdn.odb flow/place.tcl $(COMMON) \
+build/$(1)/4_place.key: build/$(1)/3_pdn.odb flow/place.tcl flow/scan.tcl $(COMMON) \
   flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
 build/$(1)/4_place.odb: build/$(1)/4_place.key
-	@echo "== $(1): placement"
+	@echo "== $(1): placement and scan stitching"
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/place.tcl > build/$(1)/place.log
 	@cat build/$(1)/4_place.rpt
+
+build/$(1)/5_cts.key: build/$(1)/4_place.odb flow/cts.tcl flow/clock.tcl flow/$(1)/clock.tcl $(COMMON) \
+  flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
+build/$(1)/5_cts.odb: build/$(1)/5_cts.key
+	@echo "== $(1): clock tree and timing repair"
+	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/cts.tcl > build/$(1)/cts.log
+	@cat build/$(1)/5_cts.rpt
+
+build/$(1)/6_groute.key: build/$(1)/5_cts.odb flow/groute.tcl flow/clock.tcl $(wildcard flow/$(1)/groute.tcl) $(COMMON) \
+  flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
+build/$(1)/6_groute.odb: build/$(1)/6_groute.key
+	@echo "== $(1): global route, antenna diodes and fill"
+	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/groute.tcl > build/$(1)/groute.log
+	@cat build/$(1)/6_groute.rpt
+
+build/$(1)/7_route.key: build/$(1)/6_groute.odb flow/route.tcl $(COMMON) \
+  flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
+build/$(1)/7_route.odb: build/$(1)/7_route.key
+	@echo "== $(1): detailed route"
+	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/route.tcl > build/$(1)/route.log
+	@cat build/$(1)/7_route.rpt
+
+build/$(1)/final.key: build/$(1)/7_route.odb flow/final.tcl $(COMMON) \
+  flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
+build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb
+build/$(1)/final.odb: build/$(1)/final.key
+	@echo "== $(1): final database and reports"
+	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/final.tcl > build/$(1)/final.log
+	@cat build/$(1)/final.rpt
+
+build/$(1)/gds.key: build/$(1)/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) $(3)
+build/$(1)/final.gds: build/$(1)/gds.key
+	@echo "== $(1): GDS"
+	$(PYTHON_EXE) flow/gds.py build/$(1)/final.def $$@ --design $(1) --tech $(PLATFORM)/sg13g2.lyt \
+	  --map $(PLATFORM)/sg13g2.map --lef $(KIT_LEF) $(filter %.lef,$(2)) \
+	  --cells $(KIT_GDS) $(filter %.gds,$(3)) > build/$(1)/gds.log
+	@tail -1 build/$(1)/gds.log
 
 build/$(1)/constraints.key: build/$(1)/4_place.odb flow/check_constraints.tcl $(COMMON) \
   flow/$(1)/settings.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2)
@@ -87,8 +136,11 @@ build/$(1)/constraints.ok: build/$(1)/constraints.key
 
 build/$(1)/picture.key: build/$(1)/4_place.odb flow/picture.py
 build/$(1)/$(1).png: build/$(1)/picture.key
-	$(PYTHON_EXE) flow/picture.py build/$(1)/4_place.def $$@ $(PLATFORM)/lef/sg13g2_tech.lef \
-	  $(PLATFORM)/lef/sg13g2_stdcell.lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(3)
+	$(PYTHON_EXE) flow/picture.py build/$(1)/4_place.def $$@ $(KIT_LEF) $(filter %.lef,$(2))
+
+build/$(1)/picture_routed.key: build/$(1)/final.def flow/picture.py
+build/$(1)/$(1)_routed.png: build/$(1)/picture_routed.key
+	$(PYTHON_EXE) flow/picture.py --wires build/$(1)/final.def $$@ $(KIT_LEF) $(filter %.lef,$(2))
 
 build/$(1)/floorplan.key: build/$(1)/2_floorplan.odb build/$(1)/4_place.odb scripts/check_floorplan.py \
   flow/$(1)/settings.tcl signoff/$(1).limits.toml $(COMMON)
@@ -96,44 +148,83 @@ build/$(1)/floorplan.ok: build/$(1)/floorplan.key
 	@echo "== $(1): floorplan checks"
 	$(PYTHON) scripts/check_floorplan.py $(1) build/$(1)
 	touch $$@
+
+build/$(1)/scan.key: build/$(1)/4_place.odb scripts/check_scan.py flow/$(1)/settings.tcl $(COMMON)
+build/$(1)/scan.ok: build/$(1)/scan.key
+	@echo "== $(1): scan chain checks"
+	$(PYTHON) scripts/check_scan.py $(1) build/$(1)/4_place.odb
+	touch $$@
 endef
 
-$(eval $(call level_stages,rds_part,,))
-$(eval $(call level_stages,rds_top,$(PART_VIEWS)/rds_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/rds_part_$(corner).lib),$(PART_VIEWS)/rds_part.lef))
+PART_VIEW_FILES := $(PART_VIEWS)/rds_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/rds_part_$(corner).lib)
+PART_EARLY_FILES := $(PART_EARLY)/rds_part.lef $(foreach corner,slow typ fast,$(PART_EARLY)/rds_part_$(corner).lib)
 
-# Partition views, each corner in a session of its own so that no corner's
-# clock-to-output leaks into another's model.
-build/rds_part/views.key: build/rds_part/4_place.odb flow/views.tcl $(COMMON) \
+$(eval $(call level_stages,rds_part,,))
+$(eval $(call level_stages,rds_top,$(PART_VIEW_FILES),$(PART_VIEWS)/final.gds))
+
+# Partition views for the top, from the routed partition, each corner in a
+# session of its own so that no corner's clock-to-output leaks into another's
+# model. Early views of the placed partition serve the constraint checks.
+build/rds_part/views.key: build/rds_part/final.odb build/rds_part/final.spef flow/views.tcl $(COMMON) \
   flow/rds_part/settings.tcl constraints/rds_part_func.sdc
-$(PART_VIEWS)/rds_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/rds_part_$(corner).lib) &: build/rds_part/views.key
-	@echo "== rds_part: abstract and timing views"
+$(PART_VIEW_FILES) &: build/rds_part/views.key
+	@echo "== rds_part: abstract and timing views of the routed partition"
 	for corner in slow typ fast; do \
-	  LEVEL=rds_part OUT=build/rds_part CORNER=$$corner $(OPENROAD) flow/views.tcl > build/rds_part/views_$$corner.log; \
+	  LEVEL=rds_part OUT=build/rds_part STAGE=final VIEWS=$(PART_VIEWS) CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl > build/rds_part/views_$$corner.log || exit 1; \
 	done
-views: $(PART_VIEWS)/rds_part.lef
+build/rds_part/early_views.key: build/rds_part/4_place.odb flow/views.tcl $(COMMON) \
+  flow/rds_part/settings.tcl constraints/rds_part_func.sdc
+$(PART_EARLY_FILES) &: build/rds_part/early_views.key
+	@echo "== rds_part: abstract and timing views of the placed partition"
+	for corner in slow typ fast; do \
+	  LEVEL=rds_part OUT=build/rds_part STAGE=4_place VIEWS=$(PART_EARLY) CORNER=$$corner \
+	    $(OPENROAD) flow/views.tcl > build/rds_part/early_views_$$corner.log || exit 1; \
+	done
+views: $(PART_VIEW_FILES)
 
 # levels
-rds_part: build/rds_part/4_place.odb views build/rds_part/rds_part.png
-rds_top: build/rds_top/4_place.odb build/rds_top/rds_top.png
+rds_part: build/rds_part/final.gds views build/rds_part/rds_part_routed.png
+rds_top: build/rds_top/final.gds build/rds_top/rds_top_routed.png
 
 # single stages, such as make place-rds_part
 define stage_alias
 .PHONY: $(1)-$(3)
 $(1)-$(3): build/$(3)/$(2).odb
 endef
-$(foreach level,rds_part rds_top,$(foreach pair,synth:1_synth floorplan:2_floorplan pdn:3_pdn place:4_place,\
+$(foreach level,rds_part rds_top,$(foreach pair,synth:1_synth floorplan:2_floorplan pdn:3_pdn place:4_place \
+  cts:5_cts groute:6_groute route:7_route final:final,\
   $(eval $(call stage_alias,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(level)))))
 
 # checks of the flow
 check-floorplan: build/rds_part/floorplan.ok build/rds_top/floorplan.ok
+check-scan: build/rds_part/scan.ok build/rds_top/scan.ok
 test-flow: build/rds_part/4_place.odb
 	$(PYTHON) scripts/test_check_floorplan.py
+	$(PYTHON) scripts/test_check_scan.py
 
 # Constraints and taps of every level before routing, on the placed partition
-# and the synthesised top.
-early: build/rds_part/4_place.odb build/rds_top/1_synth.odb views
+# and the synthesised top, which reads the placed partition's views.
+early: build/rds_part/4_place.odb build/rds_top/synth.v $(PART_EARLY_FILES)
 	$(SIGNOFF) run signoff/rds_part.toml --early build/rds_part/4_place.odb --out build/signoff/rds_part.early
-	$(SIGNOFF) run signoff/rds_top.toml --early build/rds_top/synth.v --out build/signoff/rds_top.early
+	$(SIGNOFF) run signoff/rds_top.toml --early build/rds_top/synth.v -D part_views=$(PART_EARLY) \
+	  --out build/signoff/rds_top.early
+
+# The project's own design checks, where they are set up.
+-include flow/checks.mk
+PROJECT_CHECKS := $(if $(wildcard flow/checks.mk),checks)
+
+# Every level from RTL to GDS and the flow's checks of both levels, then a
+# whole sign-off run of each level, the partition first since the top's
+# levels check reads its verdict, then the project's design checks on what
+# sign-off extracted. All go ahead, and the target fails if any does.
+signoff: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_top/final.gds \
+  build/rds_part/rds_part_routed.png build/rds_top/rds_top_routed.png check-floorplan check-scan
+	status=0; \
+	$(SIGNOFF) run signoff/rds_part.toml --out build/signoff/rds_part || status=1; \
+	$(SIGNOFF) run signoff/rds_top.toml --out build/signoff/rds_top || status=1; \
+	$(if $(PROJECT_CHECKS),$(MAKE) $(PROJECT_CHECKS) || status=1;) \
+	exit $$status
 
 # Model checks, then the lock, the design, the bench, coverage and mutants on
 # the RTL of both levels.
@@ -143,5 +234,5 @@ verify:
 	$(SIGNOFF) run signoff/rds_part.toml --only lock,design,bench --out build/signoff/rds_part.verify
 
 # The RTL checks, the partition through placement with its constraint, macro,
-# supply and floorplan checks, then the early sign-off of both levels.
-ci: verify build/rds_part/constraints.ok build/rds_part/floorplan.ok test-flow early
+# supply, floorplan and scan checks, then the early sign-off of both levels.
+ci: verify build/rds_part/constraints.ok build/rds_part/floorplan.ok build/rds_part/scan.ok test-flow early

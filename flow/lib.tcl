@@ -5,38 +5,54 @@ source flow/$::env(LEVEL)/settings.tcl
 source $::env(KIT_CELLS)
 set out $::env(OUT)
 
-# Read the kit's views, and those of hardened blocks, at one corner.
-proc read_views {corner} {
+# Read the kit's views, and those of hardened blocks, at one corner or more.
+proc read_views {corners} {
   foreach lef $::kit_lef {
     read_lef $lef
   }
   foreach block $::hardened {
     read_lef $::env(BLOCK_VIEWS)/$block.lef
   }
-  foreach liberty [dict get $::kit_liberty $corner] {
-    read_liberty $liberty
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
   }
-  foreach block $::hardened {
-    read_liberty $::env(BLOCK_VIEWS)/${block}_$corner.lib
+  foreach corner $corners {
+    set scope [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    foreach liberty [dict get $::kit_liberty $corner] {
+      read_liberty {*}$scope $liberty
+    }
+    foreach block $::hardened {
+      read_liberty {*}$scope $::env(BLOCK_VIEWS)/${block}_$corner.lib
+    }
   }
 }
 
-# Open a stage's database with the functional constraints and wire RC.
-proc load_stage {stage {corner slow}} {
-  read_views $corner
-  read_db $::out/$stage.odb
+# Read the functional constraints. Once the tree is built they are read with
+# ::clock_tree_built set, so that the port budgets count from the mean clock
+# arrival at the registers.
+proc read_constraints {} {
   read_sdc $::sdc_func
 
   # Free the scan controls, so that repair buffers their nets and the paths of
   # both modes are timed. Sign-off holds them by case analysis in each mode.
   unset_case_analysis [get_ports {scan_en scan_mode}]
+}
+
+# Open a stage's database with the functional constraints and wire RC.
+proc load_stage {stage {corners slow}} {
+  read_views $corners
+  read_db $::out/$stage.odb
+  read_constraints
 
   if {[llength [[ord::get_db_block] getTrackGrids]]} {
     use_signal_layers
   }
 
   # Wire RC is the platform's until this design's own extraction gives a fit.
+  # The platform gives TopMetal1 none, so its RC comes from the technology
+  # LEF's sheet values with the platform's uplift on Metal5.
   source $::platform/setRC.tcl
+  set_layer_rc -layer TopMetal1 -resistance 1.7E-05 -capacitance 1.11E-04
   set_dont_use [concat $::kit_dont_use $::kit_hold]
 }
 
@@ -90,8 +106,14 @@ proc pins_matching {pattern} {
   return [lsort -dictionary $found]
 }
 
+# Centre of an instance in um.
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+
 # Report timing and size to a stage's report file.
-proc report_stage {stage} {
+proc report_stage {stage {extra {}}} {
   set report [open $::out/$stage.rpt w]
   set block [ord::get_db_block]
   set area 0.0
@@ -110,6 +132,11 @@ proc report_stage {stage} {
   puts $report [format "utilisation_pct %.1f" [utilisation]]
   puts $report [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $report [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
+  puts $report [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+  puts $report [format "hold_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd min]]]
+  dict for {key value} $extra {
+    puts $report "$key $value"
+  }
   close $report
   puts [exec cat $::out/$stage.rpt]
 }
@@ -127,4 +154,110 @@ proc utilisation {} {
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
   }
   return [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+}
+
+# Arrival of one clock at its registers at each corner: count, earliest,
+# mean and latest, in ns. Clock gates and macros are no sinks here.
+proc clock_arrivals {clock} {
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  if {![dict exists $latencies $clock]} {
+    return {}
+  }
+  set times {}
+  dict for {pin corners} [dict get $latencies $clock] {
+    dict for {corner time} $corners {
+      dict lappend times $corner [sta::time_sta_ui $time]
+    }
+  }
+  set found {}
+  dict for {corner values} $times {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    dict set found $corner [list [llength $values] [tcl::mathfunc::min {*}$values] $mean \
+      [tcl::mathfunc::max {*}$values]]
+  }
+  return $found
+}
+
+# Figures of each clock's arrivals for a stage report.
+proc clock_figures {} {
+  set figures {}
+  foreach clock [all_clocks] {
+    set name [get_name $clock]
+    dict for {corner arrival} [clock_arrivals $name] {
+      lassign $arrival count earliest mean latest
+      dict set figures ${name}_${corner}_sinks $count
+      dict set figures ${name}_${corner}_latency_ns [format %.3f $mean]
+      dict set figures ${name}_${corner}_skew_ns [format %.3f [expr {$latest - $earliest}]]
+    }
+  }
+  return $figures
+}
+
+# Cells that drive the clock network below each clock port, by master, and
+# the largest fanout of a clock net. Registers and macros end the walk.
+proc clock_network {port} {
+  set masters [dict create]
+  set fanout 0
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      incr loads
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} $master]} {
+        dict incr masters $master
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+    set fanout [expr {max($fanout, $loads)}]
+  }
+  return [list $masters $fanout]
+}
+
+# Stop when a clock network holds a cell outside the clock cell list or a net
+# with more sinks than the kit allows.
+proc check_clock_network {port} {
+  lassign [clock_network $port] masters fanout
+  set stray [lmap master [dict keys $masters] {expr {$master in $::kit_clock ? [continue] : $master}}]
+  puts "clock: $port: [dict size $masters] kinds of cell, largest fanout $fanout: $masters"
+  if {[llength $stray] || $fanout > $::clock_fanout} {
+    error "clock: $port: cells outside the clock list {$stray} or fanout $fanout over $::clock_fanout"
+  }
+  return [list ${port}_clock_cells [tcl::mathop::+ 0 {*}[dict values $masters]] ${port}_clock_fanout $fanout]
+}
+
+# Congested global-route cells that a congestion report lists.
+proc congestion_figures {report} {
+  set count 0
+  if {[file exists $report]} {
+    set count [regexp -all {violation type} [exec cat $report]]
+  }
+  return [list congested_gcells $count]
+}
+
+# Markers in a detailed router's report.
+proc drc_markers {report} {
+  if {![file exists $report]} {
+    error "no router report $report"
+  }
+  return [regexp -all -line {^\s*violation type} [exec cat $report]]
+}
+
+# The instance pin that drives a net, or an empty string for a port.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
 }

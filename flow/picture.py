@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# Layout picture of a placed level
+# Layout picture of a placed or routed level
 import argparse
 from pathlib import Path
 
@@ -13,6 +13,7 @@ def main():
     parser.add_argument("png")
     parser.add_argument("lef", nargs="+")
     parser.add_argument("--width", type=int, default=1600)
+    parser.add_argument("--wires", action="store_true", help="draw the signal wiring over the cells")
     args = parser.parse_args()
 
     # Read the placed DEF with the cells' and blocks' LEF, leaving out the
@@ -35,15 +36,22 @@ def main():
     view.max_hier()
     view.min_hier_levels = 1
 
-    # Show cell and block outlines, filled, and hide the wiring layers and the
-    # die's own outline.
+    # Show cell and block outlines, filled, and with --wires the signal
+    # wiring, one colour a layer; hide the rest.
+    colours = {"Metal1": 0x808080, "Metal2": 0xd04040, "Metal3": 0x40a040, "Metal4": 0xd0a020,
+               "Metal5": 0xa040c0, "TopMetal1": 0x20a0c0}
     for layer in view.each_layer():
         outline = layer.source_layer == 0 and layer.source_datatype == 0
-        layer.visible = outline
+        wiring = args.wires and layer.source_name in colours
+        layer.visible = outline or wiring
         if outline:
             layer.dither_pattern = 0
-            layer.fill_color = 0x4060c0
-            layer.frame_color = 0x203060
+            layer.fill_color = 0xb0c0e0 if args.wires else 0x4060c0
+            layer.frame_color = 0x8090b0 if args.wires else 0x203060
+        elif wiring:
+            layer.dither_pattern = 0
+            layer.fill_color = colours[layer.source_name]
+            layer.frame_color = colours[layer.source_name]
     view.zoom_fit()
     box = view.cellview(0).layout().top_cell().bbox()
     height = max(200, int(args.width * box.height() / max(box.width(), 1)))

@@ -6,6 +6,10 @@ load_stage 3_pdn
 global_placement -timing_driven -density $place_density -pad_left 1 -pad_right 1
 write_db $out/4_1_global.odb
 
+# Stitch the scan chains by the registers' global places.
+source flow/scan.tcl
+stitch_scan
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -2,6 +2,9 @@ include = "signoff/rds_top.limits.toml"
 design = "design.json"
 patience = 4
 
+[vars]
+part_views = "build/rds_part"
+
 [files]
 synth = "build/rds_top/synth.v"
 odb = "build/rds_top/final.odb"
@@ -18,11 +21,13 @@ sdc = ["constraints/rds_top_shift.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# The routed partition's views; the early check reads those of the placed
+# partition with -D part_views=build/rds_part/placed.
 [[macro]]
 name = "rds_part"
-lef = "build/rds_part/rds_part.lef"
+lef = "$part_views/rds_part.lef"
 gds = "build/rds_part/final.gds"
-lib = { slow = "build/rds_part/rds_part_slow.lib", typical = "build/rds_part/rds_part_typ.lib", fast = "build/rds_part/rds_part_fast.lib" }
+lib = { slow = "$part_views/rds_part_slow.lib", typical = "$part_views/rds_part_typ.lib", fast = "$part_views/rds_part_fast.lib" }
 
 [[crossing]]
 scheme = "reset"

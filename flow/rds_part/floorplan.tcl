@@ -46,6 +46,17 @@ foreach name $banks {
 }
 cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
 
+# Keep logic out of the channels between the banks but for a strip of rows
+# under each bank's pins. The partition has no upright layer over a bank, so a
+# net between two channels would have to run round the banks' west end. The
+# blockages are soft, so that the global placer keeps to them while clock
+# buffers may still stand in the channels, under the tree's branches.
+foreach upper [lrange $banks 0 end-1] lower [lrange $banks 1 end] {
+  set top [expr {[[[$block findInst $upper] getBBox] yMin] - round(($bank_halo + $bank_pin_strip) * 1000)}]
+  set bottom [expr {[[[$block findInst $lower] getBBox] yMax] + round($bank_halo * 1000)}]
+  [odb::dbBlockage_create $block [expr {round($bank_west * 1000)}] $bottom [$core xMax] $top] setSoft
+}
+
 # Clock at the north centre, which must lie west of the banks.
 set centre [expr {$die_width / 2.0}]
 if {$centre > $bank_west - 20.0} {

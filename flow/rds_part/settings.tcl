@@ -10,7 +10,11 @@ set hardened {}
 # synthesis and scan
 set clock_period_ps 7485
 set scan_chains 8
-set scan_stitched 0
+set scan_stitched 1
+set scan_clocks [lrepeat 8 core_clk]
+set scan_order bands
+set scan_column 30.0
+set scan_segment_end {}
 
 # routing layers
 set min_signal_layer Metal2
@@ -26,7 +30,42 @@ set die_height 900.0
 set core_margin 3.78
 set utilisation_target 52.0
 set bank_pin_channel 60.0
+set bank_pin_strip 22.68
 set bank_halo 2.0
 
 # placement
 set place_density 0.55
+
+# Clock tree. Buffers stand 200 um apart on the tree's long wires, which
+# gave 0.23 ns of skew at placement against 0.33 ns at 100 um.
+set clock_ports {core_clk}
+set clock_fanout 8
+set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+
+# The banks' inputs hold for up to 0.85 ns at the slow corner, and their read
+# data arrives 5.5 ns after the clock, so the banks are clocked ahead.
+set clock_bank_advance 0.6
+set clock_bank_buffer sg13g2_buf_8
+set clock_bank_buffer_delay 0.12
+
+# Leaves more than a margin ahead of the median get delay buffers.
+set clock_leaf_margin 0.1
+set clock_skew_target 0.3
+set clock_buffer_delay 0.09
+
+# Timing repair. The routed wires' slew and setup get margins, since the
+# partition lost 0.75 ns between global route and extraction on slews of up
+# to 3.6 ns that placement had not seen.
+set setup_margin 0.1
+set hold_margin 0.08
+set route_setup_margin 0.2
+set route_slew_margin 20
+
+# routing
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -8,10 +8,8 @@ set hardened {rds_part}
 set part_count 4
 set bank_count 4
 
-# synthesis and scan
+# synthesis
 set clock_period_ps 7485
-set scan_chains 9
-set scan_stitched 0
 
 # routing layers
 set min_signal_layer Metal2
@@ -42,3 +40,48 @@ set bank_spacing 20.0
 
 # placement
 set place_density 0.55
+
+# Scan: eight core chains each run a segment of the top's loop, from the
+# west end round the bands, and then enter partition 0; the ring chain
+# snakes through the ring side of the bridge.
+set scan_chains 9
+set scan_stitched 1
+set scan_clocks [concat [lrepeat 8 core_clk] ring_clk]
+set scan_order loop
+set scan_column 40.0
+set scan_loop_start [expr {($part_band_bottom + $part_band_top) / 2.0}]
+set scan_segment_end [lmap chain {0 1 2 3 4 5 6 7} {format "u_part0/scan_in\[%d\]" $chain}]
+
+# Clock. The trunk runs east in the north band to the partition array's
+# centre and splits twice, with equal lengths, to the partitions' clock pins
+# at their north centres. The top's own registers hang on a tree of their own
+# behind a delay that matches the trunk and the partition's insertion delay.
+set clock_ports {core_clk ring_clk}
+set clock_fanout 8
+set clock_root_buffer sg13g2_buf_16
+set clock_tree_buffer sg13g2_buf_16
+set clock_leaf_buffer sg13g2_buf_8
+set clock_cluster_diameter 60
+set clock_buffer_distance 200
+set clock_trunk_y [expr {($part_band_top + $die_height) / 2.0}]
+set clock_trunk_step 500.0
+set clock_buffer_delay 0.09
+set clock_leaf_margin 0.1
+set clock_gate_reach 150.0
+set clock_skew_target 0.3
+set clock_bank_advance 0.6
+set clock_bank_buffer sg13g2_buf_8
+set clock_bank_buffer_delay 0.12
+
+# Timing repair. The routed wires' slew and setup get margins, since the
+# partition lost 0.75 ns between global route and extraction on slews of up
+# to 3.6 ns that placement had not seen.
+set setup_margin 0.1
+set hold_margin 0.08
+set route_setup_margin 0.2
+set route_slew_margin 20
+
+# routing
+set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
+set antenna_cell sg13g2_antennanp
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -1,0 +1,250 @@
+# Scan chain stitching by location
+
+# Follow a clock net back through buffers, inverters and clock gates to the
+# port that drives it.
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|slgcp|lgcp)_} [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# List the scan registers clocked from one port.
+proc scan_registers {port} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_in [$inst findITerm SCD]
+    if {$scan_in eq "NULL"} {
+      continue
+    }
+    set clock [$inst findITerm CLK]
+    if {[$clock getNet] ne "NULL" && [clock_port [$clock getNet]] eq $port} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Pair each synchroniser's first stage with the register whose data input it
+# drives, so that a chain never ends on a first stage: the first stage's only
+# load stays its own second stage. Synthesis may name the second stage after
+# the signal that it drives.
+proc synchroniser_pairs {registers} {
+  set pairs [dict create]
+  foreach inst $registers {
+    if {![string match "*.first\$*" [$inst getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
+    foreach iterm [$output getITerms] {
+      set other [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "D" && $other in $registers} {
+        dict set pairs $inst $other
+      }
+    }
+  }
+  return $pairs
+}
+
+# Order units by columns along t, up one column and down the next.
+proc serpentine {units column_width} {
+  set keyed {}
+  foreach unit $units {
+    lassign $unit t r
+    set column [expr {int(floor($t / $column_width))}]
+    lappend keyed [list $column [expr {$column % 2 ? -$r : $r}] {*}$unit]
+  }
+  return [lmap unit [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {lrange $unit 2 end}]
+}
+
+# Split ordered units into a number of runs of about equal register counts.
+proc split_runs {units count} {
+  set total 0
+  foreach unit $units {
+    incr total [llength [lindex $unit 2]]
+  }
+  set runs {}
+  set run {}
+  set done 0
+  foreach unit $units {
+    lappend run $unit
+    incr done [llength [lindex $unit 2]]
+    if {[llength $runs] < $count - 1 && $done >= $total * ([llength $runs] + 1) / double($count)} {
+      lappend runs $run
+      set run {}
+    }
+  }
+  lappend runs $run
+  return $runs
+}
+
+# Units of one domain: {t r {registers}}, a synchroniser's two stages as one
+# unit at its first stage.
+proc scan_units {registers coordinates} {
+  set pairs [synchroniser_pairs $registers]
+  set seconds [dict values $pairs]
+  set units {}
+  foreach inst $registers {
+    if {$inst in $seconds} {
+      continue
+    }
+    set members [list $inst]
+    if {[dict exists $pairs $inst]} {
+      lappend members [dict get $pairs $inst]
+    }
+    lappend units [list {*}[{*}$coordinates {*}[centre $inst]] $members]
+  }
+  return $units
+}
+
+# Coordinates in a partition: along x, across y.
+proc along_x {x y} {
+  return [list $x $y]
+}
+
+# Coordinates around the top's loop: from the west end up to the north band,
+# east along it, down the east end, west along the south band and up the
+# west end to the partitions' scan pins.
+proc around_loop {x y} {
+  set west [expr {$::west_end / 2.0}]
+  set east [expr {$::die_width - $::east_end / 2.0}]
+  set north [expr {($::part_band_top + $::die_height) / 2.0}]
+  set south [expr {$::part_band_bottom / 2.0}]
+  set start $::scan_loop_start
+  if {$x < $::west_end && $y >= $start && $y < $::part_band_top} {
+    return [list [expr {$y - $start}] $x]
+  }
+  set t [expr {$north - $start}]
+  if {$y >= $::part_band_top} {
+    return [list [expr {$t + max($x - $west, 0.0)}] [expr {-$y}]]
+  }
+  set t [expr {$t + $east - $west}]
+  if {$x >= $::die_width - $::east_end && $y >= $::part_band_bottom} {
+    return [list [expr {$t + $north - $y}] [expr {-$x}]]
+  }
+  set t [expr {$t + $north - $south}]
+  if {$y < $::part_band_bottom} {
+    return [list [expr {$t + max($east - $x, 0.0)}] $y]
+  }
+  set t [expr {$t + $east - $west}]
+  return [list [expr {$t + $y - $south}] $x]
+}
+
+# Move a port from its net to another, and remove the tie cell that drove it.
+proc move_port {bterm net} {
+  set old [$bterm getNet]
+  $bterm disconnect
+  $bterm connect $net
+  if {$old eq "NULL" || [llength [$old getBTerms]]} {
+    return
+  }
+  set loads 0
+  set ties {}
+  foreach iterm [$old getITerms] {
+    if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      lappend ties [$iterm getInst]
+    } else {
+      incr loads
+    }
+  }
+  if {!$loads} {
+    foreach tie $ties {
+      odb::dbInst_destroy $tie
+    }
+    odb::dbNet_destroy $old
+  }
+}
+
+# Join registers from a start net to an end, a port or a block's pin.
+proc join_chain {start registers end enable} {
+  set block [ord::get_db_block]
+  set net $start
+  set length 0.0
+  set previous ""
+  foreach inst $registers {
+    [$inst findITerm SCD] connect $net
+    [$inst findITerm SCE] connect $enable
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+      set new [odb::dbNet_create $block "scan_[$inst getName]"]
+      $output connect $new
+    }
+    set net [$output getNet]
+    if {$previous ne ""} {
+      lassign [centre $previous] x0 y0
+      lassign [centre $inst] x1 y1
+      set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    set previous $inst
+  }
+  if {[string match */* $end]} {
+    lassign [split $end /] name pin
+    set iterm [[$block findInst $name] findITerm $pin]
+    $iterm disconnect
+    $iterm connect $net
+  } else {
+    move_port [$block findBTerm $end] $net
+  }
+  return $length
+}
+
+# Stitch every chain of the level by its registers' places.
+proc stitch_scan {} {
+  set block [ord::get_db_block]
+  set enable [[$block findBTerm scan_en] getNet]
+  set domains [lsort -unique $::scan_clocks]
+  foreach port $domains {
+    set chains {}
+    for {set chain 0} {$chain < $::scan_chains} {incr chain} {
+      if {[lindex $::scan_clocks $chain] eq $port} {
+        lappend chains $chain
+      }
+    }
+    set registers [scan_registers $port]
+    puts "scan: $port: [llength $registers] registers in [llength $chains] chains"
+
+    # A partition bands its registers by height, one band a chain; the top
+    # cuts its loop into runs. A lone chain snakes through its domain.
+    if {[llength $chains] == 1} {
+      set runs [list [serpentine [scan_units $registers along_x] $::scan_column]]
+    } elseif {$::scan_order eq "bands"} {
+      set bands [split_runs [lsort -real -index 1 [scan_units $registers along_x]] [llength $chains]]
+      set runs [lmap band $bands {serpentine $band $::scan_column}]
+    } else {
+      set runs [split_runs [serpentine [scan_units $registers around_loop] $::scan_column] [llength $chains]]
+    }
+    foreach chain $chains run $runs {
+      set registers [concat {*}[lmap unit $run {lindex $unit 2}]]
+      set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
+      set end [expr {$chain < [llength $::scan_segment_end] ? [lindex $::scan_segment_end $chain] : "scan_out\[$chain\]"}]
+      set length [join_chain $start $registers $end $enable]
+      puts [format "scan: chain %d: %d registers to %s, %.0f um between registers" $chain [llength $registers] $end $length]
+    }
+  }
+}
