@@ -86,3 +86,25 @@ DRC are given from the stage where they are first measured.
      - not run
      - 449,140
      - Top placement: the lock decision
+   * - P4
+     - ``rds_part``
+     - 1706b62
+     - GDS, whole sign-off run (FAIL)
+     - +0.125 (sign-off -0.355)
+     - 0.000
+     - -0.013 (sign-off -0.016)
+     - 0
+     - 0 router, 60 deck
+     - 502,211
+     - Partition clock tree and routing: first pass
+   * - T4
+     - ``rds_top``
+     - 1706b62
+     - GDS, sign-off run stopped in DRC
+     - -1.925 (sign-off -2.055)
+     - -6.688
+     - -0.034
+     - 0
+     - 0 router, deck not finished
+     - 592,135
+     - Top clock tree and routing: first pass
