@@ -47,12 +47,12 @@ The runs named below are runs of the top-level testbench (``+test=NAME``).
      - Receivers clocked from the top trunk were at least 1.6 ns early against the partitions' registers, beyond the 0.6 ns skew target.
      - high
      - Each receiver group is clocked from its partition's branch through a delay matched to the partition's insertion delay. Skew is shared as 0.3 ns inside a partition and 0.3 ns between the top's branches.
-     - The flat skew and insertion script on the first full layout (not run yet)
+     - ``scripts/clock_skew.py``, flat over both levels (so far run on the routed partition alone: 0.342 ns in the partition, over its 0.3 ns share, open)
    * - 7
      - Partition 3's east edge was the die edge, with no room to turn, repeat or hold-fix the register chain and scan returns.
      - medium
      - A 60 um east end is reserved in the die length. The return register counts in the ring latency.
-     - The floorplan check script (east end present), and routed timing of the return nets (not run yet)
+     - ``scripts/check_floorplan.py`` (east end beyond the last partition), and routed timing of the return nets (the top's first routed pass misses the func budget of the ``scan_out`` returns, open)
    * - 8
      - A link running one event late passed every listed check, so its objects were merged into the wrong event without a flag.
      - high
