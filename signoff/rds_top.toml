@@ -30,6 +30,21 @@ gds = "build/rds_part/final.gds"
 lib = { slow = "$part_views/rds_part_slow.lib", typical = "$part_views/rds_part_typ.lib", fast = "$part_views/rds_part_fast.lib" }
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_part0.core_rst_n", "u_part1.core_rst_n", "u_part2.core_rst_n", "u_part3.core_rst_n"]
+reason = "each partition releases the raw core reset through its own rds_reset_sync, proved by the partition's own crossings check"
+
+# The flag is set by the raw reset so that a pulse shorter than a ring clock
+# period is still seen; both sides read it through rds_sync.
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_bridge.core_reset_flag"]
+modes = ["func"]
+reason = "core reset flag, set asynchronously; the ring side reads it through u_core_reset_sync and the core side through u_flag_sync"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]
@@ -46,3 +61,19 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request_line", "u_bridge.acknowledge_line", "u_bridge.core_reset_flag"]
+reason = "bridge handshake lines and core reset flag, each through a two-stage rds_sync in the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.held_write", "u_bridge.held_word1", "u_bridge.held_word2"]
+reason = "held request, stable while request_line is high; the core side loads it only on capture, which follows from u_request_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.core_status", "chain_data"]
+to = ["u_bridge.answer_status", "u_bridge.answer_data"]
+reason = "core status and data, stable until acknowledge_line falls; the ring side loads them only on answer_capture, which follows from u_acknowledge_sync"
