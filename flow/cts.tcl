@@ -19,6 +19,12 @@ write_db $out/5_1_tree.odb
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Repair slew and fanout before timing, since the tree builder moves each
+# clock gate towards its registers and leaves the gate's enable net long, up
+# to 600 um with a 2.7 ns slew.
+repair_design
+estimate_parasitics -placement
 set tree [clock_figures]
 dict for {key value} $tree {
   puts "cts: tree $key $value"

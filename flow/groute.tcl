@@ -26,8 +26,9 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "groute: routed, setup %.3f ns, hold %.3f ns" $setup $hold]
 
 # Repair what the routed wires broke, with margins for what detailed routing
-# and extraction add, then delay the clock leaves that they left early,
-# routing the changed nets again after each.
+# and extraction add, hold with its full margin since half of it left scan
+# paths 0.016 ns short after extraction, then delay the clock leaves that they
+# left early, routing the changed nets again after each.
 set spread 0.0
 foreach port $clock_ports {
   lassign [dict get [clock_arrivals $port] slow] count earliest mean latest
@@ -39,7 +40,7 @@ global_route -start_incremental
 repair_design -slew_margin $route_slew_margin -cap_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 unset_dont_use $kit_hold
-repair_timing -hold -hold_margin [expr {$hold_margin / 2.0}] -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_dont_use $kit_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_congestion_repair.rpt

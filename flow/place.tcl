@@ -10,6 +10,9 @@ write_db $out/4_1_global.odb
 source flow/scan.tcl
 stitch_scan
 
+# Buffer every port but the clock, with the buffers at the pins.
+buffer_ports
+
 # repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -156,6 +156,53 @@ proc around_loop {x y} {
   return [list [expr {$t + $y - $south}] $x]
 }
 
+# True for a register whose reset pin the reset drives, not a tie cell.
+proc has_reset {inst} {
+  set reset [$inst findITerm RESET_B]
+  if {$reset eq "NULL" || [$reset getNet] eq "NULL"} {
+    return 0
+  }
+  set driver [net_driver [$reset getNet]]
+  return [expr {$driver eq "" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Move to the end of a run the unit nearest a port that ends on a register
+# with a reset, so that the port's value is known after reset. In a partition
+# a unit east of the banks' west edge and above their foot counts the detour
+# round them, since no upright layer crosses a bank.
+proc end_near {run port} {
+  set block [ord::get_db_block]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2000.0}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2000.0}]
+  set banks [expr {$::scan_order eq "bands" ? [lmap name [instances_of $::bank_master] {[$block findInst $name] getBBox}] : {}}]
+  if {[llength $banks]} {
+    set west [expr {[tcl::mathfunc::min {*}[lmap bank $banks {$bank xMin}]] / 1000.0}]
+    set foot [expr {[tcl::mathfunc::min {*}[lmap bank $banks {$bank yMin}]] / 1000.0}]
+  }
+  set best ""
+  set index 0
+  foreach unit $run {
+    set last [lindex $unit 2 end]
+    if {[has_reset $last]} {
+      lassign [centre $last] x y
+      set cost [expr {abs($x - $px) + abs($y - $py)}]
+      if {[llength $banks] && $x > $west && $y > $foot} {
+        set cost [expr {$cost + 2 * ($x - $west)}]
+      }
+      if {$best eq "" || $cost < [lindex $best 0]} {
+        set best [list $cost $index]
+      }
+    }
+    incr index
+  }
+  if {$best eq ""} {
+    error "scan: no register with a reset for $port"
+  }
+  set index [lindex $best 1]
+  return [concat [lreplace $run $index $index] [list [lindex $run $index]]]
+}
+
 # Move a port from its net to another, and remove the tie cell that drove it.
 proc move_port {bterm net} {
   set old [$bterm getNet]
@@ -240,9 +287,12 @@ proc stitch_scan {} {
       set runs [split_runs [serpentine [scan_units $registers around_loop] $::scan_column] [llength $chains]]
     }
     foreach chain $chains run $runs {
+      set end [expr {$chain < [llength $::scan_segment_end] ? [lindex $::scan_segment_end $chain] : "scan_out\[$chain\]"}]
+      if {![string match */* $end]} {
+        set run [end_near $run $end]
+      }
       set registers [concat {*}[lmap unit $run {lindex $unit 2}]]
       set start [[$block findBTerm "scan_in\[$chain\]"] getNet]
-      set end [expr {$chain < [llength $::scan_segment_end] ? [lindex $::scan_segment_end $chain] : "scan_out\[$chain\]"}]
       set length [join_chain $start $registers $end $enable]
       puts [format "scan: chain %d: %d registers to %s, %.0f um between registers" $chain [llength $registers] $end $length]
     }

@@ -159,6 +159,14 @@ class Network:
             net = self.net(source, pins[0])
         return None
 
+    def has_reset(self, name):
+        """Whether the reset, not a tie cell, drives a register's reset pin."""
+        net = self.net(name, "RESET_B")
+        if net is None or net not in self.driver:
+            return False
+        source = self.driver[net][0]
+        return source == "port" or not self.facts["instances"][source]["master"].startswith("sg13g2_tie")
+
     def scan_loads(self, net):
         """Scan loads that a net reaches through repeaters, each with its inversions."""
         found = []
@@ -268,6 +276,8 @@ def judge(level, facts):
             net = network.net(inst, "Q")
         if previous in seconds:
             failures.append(f"{label}: ends on synchroniser first stage {previous}")
+        if previous is not None and not blocks and not network.has_reset(previous):
+            failures.append(f"{label}: ends on {previous}, which has no reset, so its output is unknown after reset")
         if end != f"scan_out[{index}]":
             failures.append(f"{label}: ends at {end}, not scan_out[{index}]")
         if blocks != rule["blocks"]:

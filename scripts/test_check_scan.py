@@ -79,7 +79,17 @@ def invert(facts):
     connect(facts, inst, "SCD", "inverted")
 
 
-BREAKS = [open_scan_input, branch, other_clock, swap_chain_ends, free_enable, split_synchroniser, invert]
+def end_without_reset(facts):
+    """Hold the reset pin of a chain's last register with a tie cell."""
+    network = check_scan.Network(facts)
+    last = chain_order(facts, 6)[-1]
+    tied = next(name for name, inst in facts["instances"].items()
+                if "SCD" in inst["pins"] and not network.has_reset(name) and "RESET_B" in inst["pins"])
+    connect(facts, last, "RESET_B", facts["instances"][tied]["pins"]["RESET_B"])
+
+
+BREAKS = [open_scan_input, branch, other_clock, swap_chain_ends, free_enable, split_synchroniser, invert,
+          end_without_reset]
 
 
 def main():

@@ -37,14 +37,15 @@ foreach name $banks {
 
 # Keep cells off the banks' edges. The pin channels stay open to cells, so that
 # the registers of the bank ports sit right under the pins.
-set bank_west [expr {$bank_x - $bank_halo}]
+set bank_west [expr {$bank_x - $bank_halo_side}]
 foreach name $banks {
   set box [[$block findInst $name] getBBox]
   set halo [expr {round($bank_halo * 1000)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  set side [expr {round($bank_halo_side * 1000)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $side}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $side}] [expr {[$box yMax] + $halo}]
 }
-cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+cut_rows -halo_width_x $bank_halo_side -halo_width_y $bank_halo
 
 # Keep logic out of the channels between the banks but for a strip of rows
 # under each bank's pins. The partition has no upright layer over a bank, so a
@@ -95,6 +96,33 @@ foreach term [$block getBTerms] {
   if {![llength [$term getBPins]]} {
     error "floorplan: pin [$term getName] has no place"
   }
+}
+
+# Lengthen every pin into the die to its layer's minimum area, in steps of
+# 0.1 um, since a pin that no wire widens is a shape of its own (rules M3.d,
+# M4.d). The boxes are redrawn in place: placing the pins again moves them
+# along crowded edges.
+set die [$block getDieArea]
+foreach term [$block getBTerms] {
+  set pin [lindex [$term getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set upright [expr {$y0 == [$die yMin] || $y1 == [$die yMax]}]
+  set along [expr {($upright ? $x1 - $x0 : $y1 - $y0) / 1000.0}]
+  set depth [expr {round(1000 * ceil([$layer getArea] / $along * 10.0 - 1e-6) / 10.0)}]
+  if {$depth <= ($upright ? $y1 - $y0 : $x1 - $x0)} {
+    continue
+  }
+  if {$y0 == [$die yMin]} { set y1 [expr {$y0 + $depth}] }
+  if {$y1 == [$die yMax]} { set y0 [expr {$y1 - $depth}] }
+  if {$x0 == [$die xMin]} { set x1 [expr {$x0 + $depth}] }
+  if {$x1 == [$die xMax]} { set x0 [expr {$x1 - $depth}] }
+  set status [$pin getPlacementStatus]
+  odb::dbBPin_destroy $pin
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+  $pin setPlacementStatus $status
 }
 
 # Replace registers by scan registers now, since the replacement fails once

@@ -32,6 +32,9 @@ set utilisation_target 52.0
 set bank_pin_channel 60.0
 set bank_pin_strip 22.68
 set bank_halo 2.0
+# Rows stop 4 um short of a bank's west side, since at 2 um the rows' NWell
+# came within 1.8 um of the bank's own (rule NW.b1).
+set bank_halo_side 4.0
 
 # placement
 set place_density 0.55
