@@ -108,3 +108,14 @@ DRC are given from the stage where they are first measured.
      - 0 router, deck not finished
      - 592,135
      - Top clock tree and routing: first pass
+   * - P5
+     - ``rds_part``
+     - 7d686d5
+     - GDS, whole sign-off run (FAIL on stale pending rows)
+     - +0.331 (sign-off -0.052)
+     - 0.000
+     - -0.025 (sign-off -0.023)
+     - 0
+     - 0
+     - 503,035
+     - Partition sign-off: second pass

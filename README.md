@@ -22,21 +22,21 @@ ends SIGNOFF FAIL and the top's was not finished (see Status).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 133.6 MHz (7.485 ns) | setup WNS +0.125 ns after extraction (flow), -0.355 ns in sign-off | P4, 1706b62 |
+| Core clock, partition | 133.6 MHz (7.485 ns) | setup WNS +0.331 ns after extraction (flow), -0.052 ns at one endpoint in sign-off | P5, 7d686d5 |
 | Core clock, top | 133.6 MHz (7.485 ns) | setup WNS -1.925 ns after extraction (flow), -2.055 ns in sign-off | T4, 1706b62 |
-| Hold, partition | no negative slack, slow and fast | -0.013 ns (flow), -0.016 ns on 11 scan paths in sign-off | P4, 1706b62 |
+| Hold, partition | no negative slack, slow and fast | -0.025 ns (flow), -0.023 ns on 13 scan hops in sign-off | P5, 7d686d5 |
 | Hold, top | no negative slack | -0.034 ns (flow) | T4, 1706b62 |
 | Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, 1706b62 |
 | Latency, first input word to first output word | 170 cycles | 162 cycles (`bench_latency_cycles`) | bench workload, 1706b62 |
-| Partition cells | 16,000 | 13,978 at synthesis, 22,414 routed | P4, 1706b62 |
+| Partition cells | 16,000 | 13,978 at synthesis, 22,559 routed | P5, 7d686d5 |
 | Top's own cells | 12,000 planned | 15,365 at synthesis, 26,735 routed | T4, 1706b62 |
-| Partition utilisation | 52% | 52.2% at floorplan, 58.8% routed | P4, 1706b62 |
+| Partition utilisation | 52% | 52.2% at floorplan, 58.9% routed | P5, 7d686d5 |
 | Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py` on the placed top, 1706b62 |
 | Die | 1,280 um high, 5:1 | 6,413.36 by 1,280 um (8,209,101 um2), trial length | P3, df4634e |
-| Skew | 0.6 ns (0.3 partition, 0.3 top) | partition 0.342 ns, top 2.49 ns (flow, slow) | P4, T4, 1706b62 |
-| Insertion delay | 5.1 ns | partition 2.097 ns, top 4.725 ns (flow, slow) | P4, T4, 1706b62 |
-| Static IR drop, partition | 1.5% | 0.145% (1.74 mV) in sign-off, at 16.5 mW | P4, 1706b62 |
-| DRC and LVS, partition | no marker | 0 router markers; deck 60 markers (M4.d, NW.b1); LVS passes | P4, 1706b62 |
+| Skew | 0.6 ns (0.3 partition, 0.3 top) | partition 0.396 ns (P5, 7d686d5), top 2.49 ns (T4, 1706b62), flow, slow | P5, T4 |
+| Insertion delay | 5.1 ns | partition 1.986 ns (P5, 7d686d5), top 4.725 ns (T4, 1706b62), flow, slow | P5, T4 |
+| Static IR drop, partition | 1.5% | 0.123% (1.48 mV) in sign-off, at 16.1 mW | P5, 7d686d5 |
+| DRC and LVS, partition | no marker | 0 markers, LVS passes | P5, 7d686d5 |
 | Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 50.4% | `scripts/rc_fit.py` on P4 |
 | Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 (100%) | signoff mutants, b987825 |
 | Coverage | 90% lines and branches | 99.0% lines, 98.3% branches | signoff coverage, b987825 |
@@ -84,16 +84,19 @@ Closed:
 - Constraints for both modes at both levels, and both levels placed on the
   designed floorplan within 5% of the period (partition +1.129 ns, top
   -0.242 ns, runs P3 and T3).
-- A first full pass of both levels to GDS (runs P4 and T4), with stitched
+- A first full pass of both levels to GDS (runs P4, P5 and T4), with stitched
   scan chains, clock trees, routing, the partition's views and a whole
   sign-off run of the partition. The project's own checks exist for scan
   shift, unknown outputs after reset, flat skew and insertion, flat timing,
   partition area and the wire RC fit.
 
 Open, each with its figure in `signoff/pending` or the table above:
-- The partition's sign-off: two DRC rules at its pins and beside a bank,
-  setup and slew on clock gates' enable nets, hold on 11 scan paths, and port
-  buffers.
+- The partition's sign-off (run P5): setup -0.052 ns at one clock-gate
+  enable, hold -0.023 ns on 13 scan hops that the leaf balancing delays after
+  hold repair, 20 long nets over the slew limit (worst 2.088 ns) and one over
+  the capacitance limit, and skew 0.396 ns over the 0.3 ns share. DRC and LVS
+  pass. No whole run has confirmed SIGNOFF OPEN against the updated pending
+  list, and `runs/signoff.csv` has no recorded row yet.
 - The top's clock tree: 2.49 ns of skew against the 0.3 ns share between its
   branches, gated trees not balanced, and setup at -1.925 ns. Its sign-off run
   was stopped in the DRC check.
@@ -103,8 +106,6 @@ Open, each with its figure in `signoff/pending` or the table above:
 - The bridge's crossings have no `[[crossing]]` entries yet.
 - In the func mode the paths from partition 3 to `scan_out` miss the 3.8 ns
   output budget by up to 1.2 ns over the 6 mm return to the west edge.
-- The routed partition's scan outputs are unknown after reset in the func
-  mode, because its chains end on flops without a reset (`scripts/four_state.py`).
 - The placement estimate of wire capacitance is within 10% of extraction on
   50.4% of nets over 200 um, against 90%. The fitted per-layer RC exists in
   `flow/layer_rc.tcl` but the flow does not read it yet.
