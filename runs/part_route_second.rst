@@ -74,9 +74,10 @@ What stays open
 ---------------
 
 The whole run ended SIGNOFF FAIL only because the two DRC rows were still in
-the pending list after their markers had gone. The rows were removed, and a
-run of the slack and electrical checks against the new list shows both as
-open. A whole run to confirm SIGNOFF OPEN has not been made.
+the pending list after their markers had gone. With the rows removed, a
+second whole run of the same database (commit 8f0bb8f) ended::
+
+  SIGNOFF OPEN rds_part (not signed off): 26 passed; open: slack, electrical, record
 
 Hold misses of 0.016 to 0.023 ns on scan hops remain, because the leaf
 balancing that follows hold repair at global route delays their capture

@@ -95,8 +95,9 @@ Open, each with its figure in `signoff/pending` or the table above:
   enable, hold -0.023 ns on 13 scan hops that the leaf balancing delays after
   hold repair, 20 long nets over the slew limit (worst 2.088 ns) and one over
   the capacitance limit, and skew 0.396 ns over the 0.3 ns share. DRC and LVS
-  pass. No whole run has confirmed SIGNOFF OPEN against the updated pending
-  list, and `runs/signoff.csv` has no recorded row yet.
+  pass. A whole `signoff run` of this database against the pending list ends
+  SIGNOFF OPEN (26 checks pass; slack, electrical and record are open), and
+  `runs/signoff.csv` has no recorded row yet.
 - The top's clock tree: 2.49 ns of skew against the 0.3 ns share between its
   branches, gated trees not balanced, and setup at -1.925 ns. Its sign-off run
   was stopped in the DRC check.
