@@ -18,7 +18,7 @@ the receivers in the north band and the reorder banks in the south band.
 Figures come from the runs named, on the commit given. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates, scan flops, clock gates and 0.25 ns
 of uncertainty. The design is not signed off: the partition's sign-off run
-ends SIGNOFF FAIL and the top's was not finished (see Status).
+ends SIGNOFF OPEN and the top's was not finished (see Status).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
