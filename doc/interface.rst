@@ -77,7 +77,7 @@ Top-level ports
      - 9
      - 
      - west
-     - Scan chains, bits 0 to 7 on ``core_clk``, bit 8 on ``ring_clk``
+     - Scan chains, bits 0 to 7 on ``core_clk`` through a head and a return register at the west end, bit 8 on ``ring_clk``
 
 Every top input is registered at the first edge. Every output comes from a
 register.

@@ -461,7 +461,17 @@ The modes are ``func`` (``scan_en`` = 0, ``scan_mode`` = 0) and ``shift``
 chains on ``core_clk``, each running through a top segment and then partitions
 0 to 3, and one chain on ``ring_clk`` at the top (``scan_in[8]`` to
 ``scan_out[8]``). A chain never changes clock domain, so no lock-up latch is
-needed, and no chain ends on a synchroniser's first stage. Clock gates are
+needed, and no chain ends on a synchroniser's first stage.
+
+Two registers of each core chain stand in the RTL at the west end, both
+reset by the core reset. The head register (``scan_head``) loads ``scan_in``
+and drives partition 0's scan inputs, and the top segment ends on its scan
+input. The return register drives ``scan_out`` and loads partition 3's scan
+outputs, on both its data and its scan input. The 6 mm return from partition
+3 then has a whole clock cycle, where the 3.8 ns output budget alone missed by
+1.2 ns, and partition 0's scan inputs come from the same register in the RTL
+and in the netlist. Each core chain is therefore one register longer at each
+end than its flops in the top segment and the partitions. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable driven by ``scan_en``. With
 ``scan_mode`` high the reset synchronisers pass the reset pin straight
 through.

@@ -274,7 +274,40 @@ proc stitch_scan {} {
       }
     }
     set registers [scan_registers $port]
-    puts "scan: $port: [llength $registers] registers in [llength $chains] chains"
+
+    # Return registers end their chains already in the RTL: each takes its
+    # chain's end on its data input, so its scan input shares that net.
+    set returns [lmap inst $registers {expr {[string match $::scan_return_pattern [$inst getName]] ? $inst : [continue]}}]
+    foreach inst $returns {
+      [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
+      [$inst findITerm SCE] connect $enable
+    }
+    set registers [lmap inst $registers {expr {$inst in $returns ? [continue] : $inst}}]
+    puts "scan: $port: [llength $registers] registers in [llength $chains] chains, [llength $returns] return registers"
+
+    # A segment that ends on a block's scan input driven by a head register
+    # of the RTL ends on that register's scan input instead, and the head
+    # register stays off the runs.
+    set ends {}
+    set heads {}
+    foreach chain $chains {
+      set end [expr {$chain < [llength $::scan_segment_end] ? [lindex $::scan_segment_end $chain] : "scan_out\[$chain\]"}]
+      if {[string match */* $end]} {
+        lassign [split $end /] name pin
+        set driver [net_driver [[[$block findInst $name] findITerm $pin] getNet]]
+        if {$driver ne "" && [$driver getInst] in $registers} {
+          set head [$driver getInst]
+          lappend heads $head
+          [$head findITerm SCE] connect $enable
+          set end "[$head getName]/SCD"
+        }
+      }
+      lappend ends $end
+    }
+    set registers [lmap inst $registers {expr {$inst in $heads ? [continue] : $inst}}]
+    if {[llength $heads]} {
+      puts "scan: $port: [llength $heads] head registers end the segments"
+    }
 
     # A partition bands its registers by height, one band a chain; the top
     # cuts its loop into runs. A lone chain snakes through its domain.
@@ -286,8 +319,7 @@ proc stitch_scan {} {
     } else {
       set runs [split_runs [serpentine [scan_units $registers around_loop] $::scan_column] [llength $chains]]
     }
-    foreach chain $chains run $runs {
-      set end [expr {$chain < [llength $::scan_segment_end] ? [lindex $::scan_segment_end $chain] : "scan_out\[$chain\]"}]
+    foreach chain $chains run $runs end $ends {
       if {![string match */* $end]} {
         set run [end_near $run $end]
       }

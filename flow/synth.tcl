@@ -29,15 +29,23 @@ foreach block $hardened {
 }
 
 # Carry keep from a register's signal to the register, so that duplicated
-# registers are not merged back into one.
-select -set kept w:* a:keep %i %ci1 t:$*dff* %i
-setattr -set keep 1 @kept
-select -clear
+# registers are not merged back into one. A level that keeps every register
+# gets no merging at all: the top's copies of equal registers (the two
+# framers' flags, the banks' addresses) stand apart, each under its RTL name,
+# which the sign-off's register check pairs by name.
+if {$keep_registers} {
+  setattr -set keep 1 t:$*dff*
+} else {
+  select -set kept w:* a:keep %i %ci1 t:$*dff* %i
+  setattr -set keep 1 @kept
+  select -clear
+}
 
-# elaborate and flatten
-synth -flatten -top $design -run :fine
+# Elaborate and flatten. State machines keep the RTL's encoding (no fsm
+# pass), since a recoded state register no longer matches its RTL name.
+synth -flatten -nofsm -top $design -run :fine
 opt -purge
-synth -top $design -run fine:
+synth -nofsm -top $design -run fine:
 chformal -remove
 delete {t:$print}
 opt -purge

@@ -108,8 +108,9 @@ module rds_top
   logic                out_valid;
   logic [127:0]        out_data;
 
-  // scan chains through the partitions
-  logic [7:0]          scan_chain [PARTS+1];
+  // scan chains through the partitions: each partition's scan outputs
+  logic [7:0]          scan_chain [PARTS];
+  logic [7:0]          scan_head;
 
   // synchronise the core reset
   rds_reset_sync u_core_reset (
@@ -461,9 +462,19 @@ module rds_top
     .link_mask(link_mask)
   );
 
-  // partitions, west to east
-  assign scan_chain[0] = scan_in[7:0];
+  // Each core chain enters partition 0 from a head register at the west
+  // end. The flow ends the top's scan segment on the head register's scan
+  // input, so that partition 0's scan inputs come from this register in the
+  // RTL and in the netlist alike.
+  always_ff @(posedge core_clk or negedge core_sync_rst_n) begin
+    if (!core_sync_rst_n) begin
+      scan_head <= '0;
+    end else begin
+      scan_head <= scan_in[7:0];
+    end
+  end
 
+  // partitions, west to east
   rds_part u_part0 (
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
@@ -494,8 +505,8 @@ module rds_top
     .chain_out_status(chain_status[2]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_chain[0]),
-    .scan_out(scan_chain[1])
+    .scan_in(scan_head),
+    .scan_out(scan_chain[0])
   );
 
   rds_part u_part1 (
@@ -528,8 +539,8 @@ module rds_top
     .chain_out_status(chain_status[3]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_chain[1]),
-    .scan_out(scan_chain[2])
+    .scan_in(scan_chain[0]),
+    .scan_out(scan_chain[1])
   );
 
   rds_part u_part2 (
@@ -562,8 +573,8 @@ module rds_top
     .chain_out_status(chain_status[4]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_chain[2]),
-    .scan_out(scan_chain[3])
+    .scan_in(scan_chain[1]),
+    .scan_out(scan_chain[2])
   );
 
   rds_part u_part3 (
@@ -596,13 +607,22 @@ module rds_top
     .chain_out_status(chain_status[5]),
     .scan_en(scan_en),
     .scan_mode(scan_mode),
-    .scan_in(scan_chain[3]),
-    .scan_out(scan_chain[4])
+    .scan_in(scan_chain[2]),
+    .scan_out(scan_chain[3])
   );
 
-  // The flow stitches the real scan chains, so the ring clock's chain is
-  // left open here.
-  assign scan_out[7:0] = scan_chain[4];
+  // Each core chain returns from partition 3 through a register at the west
+  // end, beside its scan_out pin, so that the 6 mm return has a whole cycle
+  // in both modes. The register is the chain's last element: the flow feeds
+  // its scan input from the same net as its data input. The flow stitches
+  // the ring clock's chain, which is left open here.
+  always_ff @(posedge core_clk or negedge core_sync_rst_n) begin
+    if (!core_sync_rst_n) begin
+      scan_out[7:0] <= '0;
+    end else begin
+      scan_out[7:0] <= scan_chain[PARTS-1];
+    end
+  end
   assign scan_out[8] = 1'b0;
 
   // turn the register chain back at the east end

@@ -61,12 +61,13 @@ puts $facts "\n}}"
 close $facts
 """
 
-# What the specification asks of each level's chains: their clock, and the
-# blocks that each passes after its own segment, in order.
+# What the specification asks of each level's chains: their clock, the
+# blocks that each passes after its own segment, in order, and the return
+# registers that may follow the last block.
 CHAINS = {
-    "rds_part": [{"clock": "core_clk", "blocks": []} for _ in range(8)],
-    "rds_top": [{"clock": "core_clk", "blocks": ["u_part0", "u_part1", "u_part2", "u_part3"]} for _ in range(8)]
-    + [{"clock": "ring_clk", "blocks": []}],
+    "rds_part": [{"clock": "core_clk", "blocks": [], "returns": 0} for _ in range(8)],
+    "rds_top": [{"clock": "core_clk", "blocks": ["u_part0", "u_part1", "u_part2", "u_part3"], "returns": 1}
+                for _ in range(8)] + [{"clock": "ring_clk", "blocks": [], "returns": 0}],
 }
 
 # Cells that pass a signal on: buffers, delay cells and inverters by their
@@ -237,6 +238,7 @@ def judge(level, facts):
             continue
         net = facts["ports"][port]["net"]
         order, blocks, length, previous = [], [], 0.0, None
+        returns = []
         end = None
         for _ in range(len(registers) + 16):
             loads = network.scan_loads(net)
@@ -261,7 +263,9 @@ def judge(level, facts):
                 break
             seen[inst] = label
             if blocks:
-                failures.append(f"{label}: {inst} after block {blocks[-1]}")
+                returns.append(inst)
+                if blocks != rule["blocks"] or len(returns) > rule["returns"]:
+                    failures.append(f"{label}: {inst} after block {blocks[-1]}")
             if previous in seconds and seconds[previous] != inst:
                 failures.append(f"{label}: synchroniser first stage {previous} is followed by {inst}, "
                                 f"not its second stage {seconds[previous]}")
@@ -276,7 +280,7 @@ def judge(level, facts):
             net = network.net(inst, "Q")
         if previous in seconds:
             failures.append(f"{label}: ends on synchroniser first stage {previous}")
-        if previous is not None and not blocks and not network.has_reset(previous):
+        if previous is not None and (returns or not blocks) and not network.has_reset(previous):
             failures.append(f"{label}: ends on {previous}, which has no reset, so its output is unknown after reset")
         if end != f"scan_out[{index}]":
             failures.append(f"{label}: ends at {end}, not scan_out[{index}]")
@@ -284,7 +288,9 @@ def judge(level, facts):
             failures.append(f"{label}: passes blocks {blocks}, not {rule['blocks']}")
         if not order:
             failures.append(f"{label}: no register of its own")
-        notes.append(f"{label}: {len(order)} registers on {rule['clock']}, then {' '.join(blocks) or 'no block'}, "
+        notes.append(f"{label}: {len(order) - len(returns)} registers on {rule['clock']}, then "
+                     f"{' '.join(blocks) or 'no block'}"
+                     f"{', then ' + str(len(returns)) + ' return register' if returns else ''}, "
                      f"{length:.0f} um between registers")
 
     missing = sorted(registers - set(seen))

@@ -7,13 +7,16 @@ set sdc_shift constraints/rds_part_shift.sdc
 set bank_count 3
 set hardened {}
 
-# synthesis and scan
+# synthesis and scan: the partition keeps only registers marked keep, the duplicated new-object registers
+set keep_registers 0
 set clock_period_ps 7485
 set scan_chains 8
 set scan_stitched 1
 set scan_clocks [lrepeat 8 core_clk]
 set scan_order bands
 set scan_column 30.0
+# The partition has no return registers.
+set scan_return_pattern {}
 set scan_segment_end {}
 
 # routing layers

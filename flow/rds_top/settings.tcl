@@ -9,6 +9,8 @@ set part_count 4
 set bank_count 4
 
 # synthesis
+# Keep every register apart, since a merged copy loses its RTL name.
+set keep_registers 1
 set clock_period_ps 7485
 
 # routing layers
@@ -49,6 +51,9 @@ set scan_stitched 1
 set scan_clocks [concat [lrepeat 8 core_clk] ring_clk]
 set scan_order loop
 set scan_column 40.0
+# The west-end return registers, which drive scan_out, end the core chains
+# in the RTL.
+set scan_return_pattern {scan_out*}
 set scan_loop_start [expr {($part_band_bottom + $part_band_top) / 2.0}]
 set scan_segment_end [lmap chain {0 1 2 3 4 5 6 7} {format "u_part0/scan_in\[%d\]" $chain}]
 
