@@ -31,7 +31,7 @@ KIT_LEF := $(PLATFORM)/lef/sg13g2_tech.lef $(PLATFORM)/lef/sg13g2_stdcell.lef $(
 KIT_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds $(SRAM)/gds/$(BANK).gds
 
 # scripts that every OpenROAD stage reads
-COMMON := flow/lib.tcl flow/kit.tcl $(KIT)/cells.tcl
+COMMON := flow/lib.tcl flow/kit.tcl flow/layer_rc.tcl $(KIT)/cells.tcl
 SYNTH_SCRIPTS := flow/synth.tcl flow/synth_odb.tcl flow/abc.script
 
 export KIT_CELLS := $(KIT)/cells.tcl

@@ -68,7 +68,7 @@ foreach port [get_ports -quiet *] {
 }
 
 # timing set-up
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 estimate_parasitics -placement
 set report $out/check_setup_$mode.rpt
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops \

@@ -48,11 +48,10 @@ proc load_stage {stage {corners slow}} {
     use_signal_layers
   }
 
-  # Wire RC is the platform's until this design's own extraction gives a fit.
-  # The platform gives TopMetal1 none, so its RC comes from the technology
-  # LEF's sheet values with the platform's uplift on Metal5.
-  source $::platform/setRC.tcl
-  set_layer_rc -layer TopMetal1 -resistance 1.7E-05 -capacitance 1.11E-04
+  # Wire RC fitted from this design's own extraction (scripts/rc_fit.py), in
+  # place of the platform's table: its resistance on Metal2 to Metal5 is five
+  # times the extracted one.
+  source flow/layer_rc.tcl
   set_dont_use [concat $::kit_dont_use $::kit_hold]
 }
 

@@ -13,7 +13,7 @@ if {$stage ne "4_place"} {
   set ::clock_tree_built 1
 }
 read_sdc $sdc_func
-source $platform/setRC.tcl
+source flow/layer_rc.tcl
 if {$stage eq "final"} {
   read_spef $out/final.spef
 } else {
