@@ -25,6 +25,12 @@ estimate_parasitics -placement
 # to 600 um with a 2.7 ns slew.
 repair_design
 estimate_parasitics -placement
+# Delay the leaves that reach their registers early, ahead of timing repair,
+# so that hold is repaired against the balanced tree.
+foreach port $clock_ports {
+  balance_clock_leaves $port $clock_leaf_margin -placement
+}
+estimate_parasitics -placement
 set tree [clock_figures]
 dict for {key value} $tree {
   puts "cts: tree $key $value"

@@ -27,8 +27,11 @@ puts [format "groute: routed, setup %.3f ns, hold %.3f ns" $setup $hold]
 
 # Repair what the routed wires broke, with margins for what detailed routing
 # and extraction add, hold with its full margin since half of it left scan
-# paths 0.016 ns short after extraction, then delay the clock leaves that they
-# left early, routing the changed nets again after each.
+# paths 0.016 ns short after extraction. Hold repair comes last: the leaves'
+# balancing that once followed it here delayed capture leaves and left scan
+# hops 0.023 ns short, and the resizer stops with EST-0104 in any round after
+# a round of clock buffers that odb inserts, so the leaves are balanced in the
+# clock-tree stage.
 set spread 0.0
 foreach port $clock_ports {
   lassign [dict get [clock_arrivals $port] slow] count earliest mean latest
@@ -44,17 +47,6 @@ repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_dont_use $kit_hold
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/6_congestion_repair.rpt
-
-# The resizer fails with EST-0104 in a round after the leaves' round, so the
-# leaves come last.
-puts "groute: delaying early clock leaves"
-global_route -start_incremental
-foreach port $clock_ports {
-  balance_clock_leaves $port $clock_leaf_margin -global_routing
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/6_congestion_tree.rpt
-estimate_parasitics -global_routing
 
 # antenna diodes
 puts "groute: repairing antennas"

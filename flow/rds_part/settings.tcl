@@ -69,7 +69,7 @@ set clock_buffer_delay 0.09
 set setup_margin 0.1
 set hold_margin 0.08
 set route_setup_margin 0.2
-set route_slew_margin 20
+set route_slew_margin 40
 
 # routing
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3}

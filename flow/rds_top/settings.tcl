@@ -80,11 +80,12 @@ set clock_bank_buffer_delay 0.12
 
 # Timing repair. The routed wires' slew and setup get margins, since the
 # partition lost 0.75 ns between global route and extraction on slews of up
-# to 3.6 ns that placement had not seen.
+# to 3.6 ns that placement had not seen. A slew margin of 20% left 20 pins of
+# the partition over the limit after extraction (run P5).
 set setup_margin 0.1
 set hold_margin 0.08
 set route_setup_margin 0.2
-set route_slew_margin 20
+set route_slew_margin 40
 
 # routing
 set route_adjustments {Metal2 0.3 Metal3 0.3 Metal4 0.3 Metal5 0.3 TopMetal1 0.3}
