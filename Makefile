@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-THREADS ?= 4
+THREADS ?= 8
 PYTHON ?= python3
 RTL_DIR ?= rtl
 FLOW := build/flow

@@ -199,57 +199,9 @@ proc gated_clock_nets {} {
   return $nets
 }
 
-# Delay each region whose registers' mean arrival at the slow corner comes
-# before a target, with clock buffers ahead of the region's buffer.
-proc balance_clock_regions {port nets target} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_tree_buffer]
-  estimate_parasitics -placement
-
-  # each register's region, by walking down from the region's net
-  set region_of [dict create]
-  foreach name $nets {
-    set queue [list [$block findNet $name]]
-    while {[llength $queue]} {
-      set queue [lassign $queue net]
-      dict set region_of [$net getName] $name
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        if {[[[$iterm getInst] getMaster] getName] ni $::kit_clock} {
-          continue
-        }
-        foreach output [[$iterm getInst] getITerms] {
-          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend queue [$output getNet]
-          }
-        }
-      }
-    }
-  }
-  set arrivals [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $port] {
-    set net [[[sta::sta_to_db_pin $pin] getNet] getName]
-    if {[dict exists $region_of $net]} {
-      dict lappend arrivals [dict get $region_of $net] [sta::time_sta_ui [dict get $corners slow]]
-    }
-  }
-  set means [dict map {name values} $arrivals {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
-  dict for {name mean} $means {
-    set count [expr {max(0, int(round(($target - $mean) / $::clock_buffer_delay)))}]
-    set buffer [net_driver [$block findNet $name]]
-    for {set step 0} {$step < $count} {incr step} {
-      clock_buffer_before [$buffer getInst] $master [centre [$buffer getInst]]
-    }
-    puts [format "clock: region net %s at %.3f ns against %.3f ns, %d delay buffers" $name $mean $target $count]
-  }
-  estimate_parasitics -placement
-}
-
 # Clock buffers along a path of points, one every step and one at the end,
 # from a net. Returns the net at the path's end.
-proc trunk_run {net master points step} {
+proc trunk_run {net master points step {prefix trunk}} {
   set block [ord::get_db_block]
   set places {}
   set carried 0.0
@@ -268,11 +220,11 @@ proc trunk_run {net master points step} {
   }
   foreach place $places {
     set index 0
-    while {[$block findInst clkbuf_trunk_$index] ne "NULL"} {
+    while {[$block findInst clkbuf_${prefix}_$index] ne "NULL"} {
       incr index
     }
-    set buffer [odb::dbInst_create $block $master clkbuf_trunk_$index]
-    set output [odb::dbNet_create $block clk_trunk_$index]
+    set buffer [odb::dbInst_create $block $master clkbuf_${prefix}_$index]
+    set output [odb::dbNet_create $block clk_${prefix}_$index]
     $output setSigType CLOCK
     [$buffer findITerm A] connect $net
     [$buffer findITerm X] connect $output
@@ -282,16 +234,6 @@ proc trunk_run {net master points step} {
     set net $output
   }
   return $net
-}
-
-# The clock buffer that the tree builder put on a port's net.
-proc root_buffer {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] in $::kit_clock_buffers} {
-      return [$iterm getInst]
-    }
-  }
-  error "clock: no tree below [$net getName]"
 }
 
 # A partition's characterised insertion delay, from its views.
@@ -389,59 +331,3 @@ proc gated_registers {gate} {
   return $found
 }
 
-# Hang each clock gate whose registers trail the median by more than a
-# margin on an earlier net of the free-running tree, by its lateness, with
-# wire counted at 0.05 ns a 100 um. Gates behind a tree of their own are not
-# balanced against the rest by the tree builder when the trees are built by
-# region.
-proc clock_gates_early {port margin} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
-  set latency [dict create]
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $port] {
-    dict set latency [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners slow]]
-  }
-  set sorted [lsort -real [dict values $latency]]
-  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-  set sources [free_clock_buffers $port]
-  set moved 0
-  foreach gate [$block getInsts] {
-    if {[$gate findITerm GCLK] eq "NULL"} {
-      continue
-    }
-    set times [lmap iterm [gated_registers $gate] {expr {[dict exists $latency $iterm] ? [dict get $latency $iterm] : [continue]}}]
-    if {![llength $times]} {
-      continue
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$mean < $median + $margin} {
-      continue
-    }
-    set input [$gate findITerm CLK]
-    set now [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
-    set target [expr {$now - ($mean - $median)}]
-    lassign [centre $gate] x y
-    set best ""
-    foreach source $sources {
-      set net [[$source findITerm X] getNet]
-      if {[llength [$net getITerms]] > $::clock_fanout || $net eq [$input getNet]} {
-        continue
-      }
-      lassign [centre $source] sx sy
-      set reach [expr {[get_property [get_pins "[$source getName]/X"] arrival_max_rise] \
-        + 0.0005 * (abs($sx - $x) + abs($sy - $y))}]
-      set score [expr {abs($reach - $target)}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $source $reach]
-      }
-    }
-    if {$best eq "" || [lindex $best 2] >= $now} {
-      continue
-    }
-    $input disconnect
-    $input connect [[[lindex $best 1] findITerm X] getNet]
-    incr moved
-  }
-  puts [format "clock: %s median %.3f ns, %d late gates moved to earlier nets" $port $median $moved]
-  estimate_parasitics -placement
-}

@@ -1,60 +1,164 @@
 # rds_top clock tree
 
-# Hang each clock gate whose registers trail the median by more than a
-# margin on an earlier net of the free-running tree within reach, by its
-# lateness, with wire counted at 0.05 ns a 100 um. Trees built by region
-# leave gated trees unbalanced, and a gate of drive 1 hung on a far trunk net
-# gave a 2.9 ns clock edge.
-proc hang_late_gates {port margin reach} {
-  set block [ord::get_db_block]
-  estimate_parasitics -placement
+# Slow-corner clock latency of every register clock pin of a port, by
+# dbITerm.
+proc register_latencies {port} {
   set latency [dict create]
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $port] {
     dict set latency [sta::sta_to_db_pin $pin] [sta::time_sta_ui [dict get $corners slow]]
   }
-  set sorted [lsort -real [dict values $latency]]
-  set median [lindex $sorted [expr {[llength $sorted] / 2}]]
-  set sources [free_clock_buffers $port]
-  set moved 0
+  return $latency
+}
+
+# Register clock pins below a net through clock buffers only: the registers
+# that no clock gate stands before.
+proc ungated_registers {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $::kit_clock_buffers} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# Mean latency of a list of clock pins, or an empty string.
+proc mean_latency {latency iterms} {
+  set times [lmap iterm $iterms {expr {[dict exists $latency $iterm] ? [dict get $latency $iterm] : [continue]}}]
+  if {![llength $times]} {
+    return ""
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Bring every group of the top's registers to one target arrival at the slow
+# corner. Each region's ungated registers get clock buffers ahead of the
+# region's buffer. A gate whose registers come late is fed instead by a
+# buffered tap from the free-running net whose arrival, with the tap's
+# buffers, best meets its need, and an early gate gets clock buffers ahead of
+# it. The tree builder balances neither a region against the target nor gated
+# trees against free ones when trees are built by region: in run T4 the gated
+# registers of the south band spread from 4.59 to 5.63 ns, and hanging late
+# gates directly on nearby leaf nets loaded those leaves until they were late
+# themselves. Taps come only from nets that drive clock buffers alone, off the
+# trunk. The first pass of a region adds whole buffers for 80% of its gap,
+# since the buffers came out slower than counted and overshot the west end by
+# 0.15 ns, and the second pass tops up the rest.
+proc balance_clock_groups {port region_nets target margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_tree_buffer]
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    set latency [register_latencies $port]
+    foreach name $region_nets {
+      set net [$block findNet $name]
+      set mean [mean_latency $latency [ungated_registers $net]]
+      if {$mean eq ""} {
+        continue
+      }
+      set share [expr {$pass == 1 ? 0.8 : 1.0}]
+      set count [expr {max(0, int(floor($share * ($target - $mean) / $::clock_buffer_delay)))}]
+      set buffer [[net_driver $net] getInst]
+      for {set step 0} {$step < $count} {incr step} {
+        clock_buffer_before $buffer $master [centre $buffer]
+      }
+      puts [format "clock: pass %d, region %s at %.3f ns against %.3f ns, %d delay buffers" $pass $name $mean \
+        $target $count]
+    }
+  }
+
+  # Tap late gates from earlier nets, aiming a margin early.
+  estimate_parasitics -placement
+  set latency [register_latencies $port]
+  set sources {}
+  set loads [dict create]
+  foreach source [free_clock_buffers $port] {
+    set net [[$source findITerm X] getNet]
+    set sinks [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::kit_clock_buffers ? $iterm : [continue]}
+    }]
+    if {[llength $sinks] || [string match clkbuf_trunk_* [$source getName]]} {
+      continue
+    }
+    dict set loads $source [expr {[llength [$net getITerms]] - 1}]
+    lappend sources [list $source [get_property [get_pins "[$source getName]/X"] arrival_max_rise] {*}[centre $source]]
+  }
+  set tapped 0
   foreach gate [$block getInsts] {
     if {[$gate findITerm GCLK] eq "NULL"} {
       continue
     }
-    set times [lmap iterm [gated_registers $gate] {expr {[dict exists $latency $iterm] ? [dict get $latency $iterm] : [continue]}}]
-    if {![llength $times]} {
-      continue
-    }
-    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-    if {$mean < $median + $margin} {
+    set mean [mean_latency $latency [gated_registers $gate]]
+    if {$mean eq "" || $mean <= $target + $margin} {
       continue
     }
     set input [$gate findITerm CLK]
     set now [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
-    set target [expr {$now - ($mean - $median)}]
+    set goal [expr {$now - ($mean - $target) - $margin}]
     lassign [centre $gate] x y
     set best ""
-    foreach source $sources {
-      set net [[$source findITerm X] getNet]
-      lassign [centre $source] sx sy
-      if {[llength [$net getITerms]] > $::clock_fanout || $net eq [$input getNet]
-          || abs($sx - $x) + abs($sy - $y) > $reach} {
+    foreach entry $sources {
+      lassign $entry source arrival sx sy
+      if {[dict get $loads $source] >= $::clock_fanout} {
         continue
       }
-      set arrival [expr {[get_property [get_pins "[$source getName]/X"] arrival_max_rise] \
-        + 0.0005 * (abs($sx - $x) + abs($sy - $y))}]
-      set score [expr {abs($arrival - $target)}]
+      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
+      set stages [expr {int(floor($distance / $::clock_tap_step)) + 1}]
+      set reach [expr {$arrival + $stages * ($::clock_buffer_delay + $::clock_wire_delay * $distance / $stages)}]
+      if {$reach > $goal + $margin} {
+        continue
+      }
+      set score [expr {abs($reach - $goal)}]
       if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $source $arrival]
+        set best [list $score $source $sx $sy]
       }
     }
-    if {$best eq "" || [lindex $best 2] >= $now} {
+    if {$best eq ""} {
       continue
     }
+    lassign $best score source sx sy
+    set end [trunk_run [[$source findITerm X] getNet] $master [list [list $sx $sy] [list $x $y]] \
+      $::clock_tap_step tap]
     $input disconnect
-    $input connect [[[lindex $best 1] findITerm X] getNet]
-    incr moved
+    $input connect $end
+    dict incr loads $source
+    incr tapped
   }
-  puts [format "clock: %s median %.3f ns, %d late gates moved to earlier nets" $port $median $moved]
+  puts "clock: $tapped late gates tapped from earlier nets"
+
+  # Delay early gates, twice.
+  foreach pass {1 2} {
+    estimate_parasitics -placement
+    set latency [register_latencies $port]
+    set early 0
+    set added 0
+    foreach gate [$block getInsts] {
+      if {[$gate findITerm GCLK] eq "NULL"} {
+        continue
+      }
+      set mean [mean_latency $latency [gated_registers $gate]]
+      if {$mean eq "" || $mean >= $target - $margin} {
+        continue
+      }
+      set count [expr {int(floor(($target - $mean) / $::clock_buffer_delay))}]
+      for {set step 0} {$step < $count} {incr step} {
+        clock_buffer_before $gate $master [centre $gate]
+      }
+      incr added $count
+      incr early
+    }
+    puts "clock: pass $pass, $early early gates delayed by $added buffers"
+  }
   estimate_parasitics -placement
 }
 
@@ -122,8 +226,10 @@ foreach index {0 1 2 3} {
     $die_height] [lindex $branches $index]
 }
 lappend regions east [list $right_end $part_band_bottom $die_width $part_band_top] [lindex $branches 3]
-lappend regions south_west [list $west_end 0.0 [expr {$die_width / 2.0}] $part_band_bottom] $south
-lappend regions south_east [list [expr {$die_width / 2.0}] 0.0 $die_width $part_band_bottom] $south
+foreach index {0 1 2 3} {
+  lappend regions south_$index [list [expr {$index ? $index * $die_width / 4.0 : $west_end}] 0.0 \
+    [expr {($index + 1) * $die_width / 4.0}] $part_band_bottom] $south
+}
 lappend regions west [list 0.0 0.0 $west_end $die_height] $port_net
 set region_nets [hang_clock_regions core_clk $regions $master]
 
@@ -140,16 +246,16 @@ clock_tree_synthesis -clk_nets [join $trees] \
   -apply_ndr none -dont_use_dummy_load -repair_clock_nets -no_obstruction_aware
 detailed_placement
 
-# Delay each region to the trunk's arrival at the partitions' pins plus the
-# partition's characterised insertion delay.
+# Delay each region's registers, and those behind each clock gate, to the
+# trunk's arrival at the partitions' pins plus the partition's characterised
+# insertion delay.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set arrivals [lmap name $parts {get_property [get_pins $name/core_clk] arrival_max_rise}]
 set pin_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set insertion [part_insertion $::env(BLOCK_VIEWS)/rds_part_slow.clock]
 puts [format "clock: partitions' pins at %.3f ns, %.3f ns inside" $pin_arrival $insertion]
-balance_clock_regions core_clk $region_nets [expr {$pin_arrival + $insertion}]
+balance_clock_groups core_clk $region_nets [expr {$pin_arrival + $insertion}] $clock_leaf_margin
 
-# late gates earlier, banks ahead of the registers
-hang_late_gates core_clk $clock_leaf_margin $clock_gate_reach
+# banks ahead of the registers
 clock_banks_early core_clk $clock_bank_advance

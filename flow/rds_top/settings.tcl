@@ -72,7 +72,11 @@ set clock_trunk_y [expr {($part_band_top + $die_height) / 2.0}]
 set clock_trunk_step 500.0
 set clock_buffer_delay 0.09
 set clock_leaf_margin 0.1
-set clock_gate_reach 150.0
+# A late gate's tap has a buffer every 400 um; its wire is counted at
+# 0.025 ns a 100 um, as the trunk came out at placement (2.79 ns to the
+# partitions' pins over about 13 stages of 500 um).
+set clock_tap_step 400.0
+set clock_wire_delay 0.00025
 set clock_skew_target 0.3
 set clock_bank_advance 0.6
 set clock_bank_buffer sg13g2_buf_8
