@@ -202,6 +202,7 @@ check-scan: build/rds_part/scan.ok build/rds_top/scan.ok
 test-flow: build/rds_part/4_place.odb
 	$(PYTHON) scripts/test_check_floorplan.py
 	$(PYTHON) scripts/test_check_scan.py
+	$(PYTHON) scripts/test_rc_fit.py --unit-only
 
 # Constraints and taps of every level before routing, on the placed partition
 # and the synthesised top, which reads the placed partition's views.

@@ -21,6 +21,9 @@ LONG_NET_UM = 200.0
 TOLERANCE = 0.10
 SHARE = 0.90
 
+# A net routed this much longer than its Steiner tree went round something.
+DETOUR = 1.1
+
 # A layer's fit stands on at least this much routing.
 LEAST_LAYER_UM = 2000.0
 LEAST_LAYER_NETS = 20
@@ -113,7 +116,8 @@ close $facts
 puts "DONE"
 """
 
-# Estimate with the written file, as the flow will, and print each net's wire
+# Estimate with the judged file as the flow will, at placement and then on the
+# global routes stored in the database, and print each net's wire and pin
 # capacitance.
 CHECK_TCL = r"""
 source flow/kit.tcl
@@ -122,11 +126,28 @@ foreach liberty [dict get $kit_liberty slow] {
 }
 read_db $::env(DATABASE)
 source $::env(RC_FILE)
-estimate_parasitics -placement
 set corner [sta::cmd_scene]
 set facts [open $::env(FACTS) w]
 foreach net [get_nets *] {
-  puts $facts "ESTIMATE [get_full_name $net] [format %.6f [expr {[$net wire_capacitance $corner max] * 1e12}]]"
+  puts $facts "PINS [get_full_name $net] [format %.6f [expr {[$net pin_capacitance $corner max] * 1e12}]]"
+}
+
+estimate_parasitics -placement
+foreach net [get_nets *] {
+  puts $facts "PLACEMENT [get_full_name $net] [format %.6f [expr {[$net wire_capacitance $corner max] * 1e12}]]"
+}
+
+# global routes, when the database keeps them
+set guides 0
+foreach net [[ord::get_db_block] getNets] {
+  incr guides [llength [$net getGuides]]
+}
+puts $facts "GUIDES $guides"
+if {$guides} {
+  estimate_parasitics -global_routing
+  foreach net [get_nets *] {
+    puts $facts "GLOBAL [get_full_name $net] [format %.6f [expr {[$net wire_capacitance $corner max] * 1e12}]]"
+  }
 }
 close $facts
 puts "DONE"
@@ -141,12 +162,35 @@ def plain(name):
     return name.replace("\\", "")
 
 
+class Extraction:
+    """One SPEF's nets: total capacitance in pF as its *D_NET line gives it,
+    summed resistance in kilohm, coupling capacitance to other nets in pF, and
+    the sum of the net's *CAP entries in pF."""
+
+    def __init__(self):
+        self.nets = {}
+        self.pin_capacitance = None
+
+    def capacitance(self, name):
+        return self.nets[name][0]
+
+    def resistance(self, name):
+        return self.nets[name][1]
+
+    def coupling(self, name):
+        return self.nets[name][2]
+
+    def uneven(self):
+        """Nets whose *D_NET total differs from their *CAP entries by more than 1%."""
+        return [name for name, (total, _, _, entries) in self.nets.items()
+                if abs(total - entries) > 0.01 * max(total, 1e-9)]
+
+
 def read_spef(path):
-    """Total wire capacitance in pF and summed resistance in kilohm of every net."""
     units = {"C": 1.0, "R": 1e-3}
     scale = {"FF": 1e-3, "PF": 1.0, "NF": 1e3, "OHM": 1e-3, "KOHM": 1.0}
     names = {}
-    nets = {}
+    extraction = Extraction()
     current = None
     section = None
     with open(path) as spef:
@@ -155,7 +199,10 @@ def read_spef(path):
             if not words:
                 continue
             head = words[0]
-            if head in ("*C_UNIT", "*R_UNIT"):
+            if head == "*DESIGN_FLOW":
+                found = re.search(r'"PIN_CAP\s+(\w+)"', line)
+                extraction.pin_capacitance = found.group(1).upper() if found else None
+            elif head in ("*C_UNIT", "*R_UNIT"):
                 units[head[1]] = float(words[1]) * scale[words[2].upper()]
             elif head == "*NAME_MAP":
                 section = "map"
@@ -164,17 +211,24 @@ def read_spef(path):
             elif head == "*D_NET":
                 section = "net"
                 current = plain(names.get(words[1], words[1]))
-                nets[current] = [float(words[2]) * units["C"], 0.0]
+                extraction.nets[current] = [float(words[2]) * units["C"], 0.0, 0.0, 0.0]
+            elif head == "*CAP":
+                section = "cap"
             elif head == "*RES":
                 section = "res"
-            elif head in ("*CAP", "*CONN"):
+            elif head == "*CONN":
                 section = "other"
             elif head == "*END":
                 section = None
                 current = None
+            elif section == "cap" and current is not None and len(words) in (3, 4):
+                value = float(words[-1]) * units["C"]
+                extraction.nets[current][3] += value
+                if len(words) == 4:
+                    extraction.nets[current][2] += value
             elif section == "res" and current is not None and len(words) >= 4:
-                nets[current][1] += float(words[3]) * units["R"]
-    return nets
+                extraction.nets[current][1] += float(words[3]) * units["R"]
+    return extraction
 
 
 def read_platform(path):
@@ -260,6 +314,145 @@ def run_openroad(script_text, environment, out, name, timeout):
     return facts.read_text(), ""
 
 
+def parse(text, patterns, source):
+    """Each pattern's matches in an OpenROAD facts file, and its lines that match none."""
+    found = {key: [] for key in patterns}
+    unparsed = []
+    for line in text.splitlines():
+        for key, pattern in patterns.items():
+            match = re.fullmatch(pattern, line)
+            if match:
+                found[key].append(match.groups())
+                break
+        else:
+            unparsed.append(f"{source}: {line!r}")
+    return found, unparsed
+
+
+class Findings:
+    def __init__(self):
+        self.failures = []
+
+    def expect(self, condition, label, detail=""):
+        say(f"pass {label}" if condition else f"FAIL {label}{': ' + detail if detail else ''}")
+        if not condition:
+            self.failures.append(label)
+        return condition
+
+    def stop(self):
+        count = len(self.failures)
+        say(f"FAIL ({count} finding{'' if count == 1 else 's'})")
+        sys.exit(1)
+
+
+def steiner_figures(nets, routed, steiner, extraction):
+    """Resistance and capacitance a Steiner micron of each kind of net: the
+    least-squares slope of extraction on Steiner length over all its nets."""
+    figures = {}
+    for kind in ("SIGNAL", "CLOCK"):
+        chosen = [name for name in nets if routed[name][0] == kind and steiner.get(name, 0) > 0]
+        if not chosen:
+            continue
+        square = sum(steiner[name] ** 2 for name in chosen)
+        figures[kind] = (sum(steiner[name] * extraction.resistance(name) for name in chosen) / square,
+                         sum(steiner[name] * extraction.capacitance(name) for name in chosen) / square,
+                         len(chosen))
+    return figures
+
+
+def share_within(estimate, reference, names):
+    ratios = sorted(estimate[name] / reference[name] for name in names)
+    within = sum(1 for ratio in ratios if abs(ratio - 1) <= TOLERANCE)
+    return within / len(ratios), ratios[len(ratios) // 2]
+
+
+def spread(estimate, reference, names):
+    """The error that the given share of the nets stays within."""
+    errors = sorted(abs(estimate[name] / reference[name] - 1) for name in names)
+    return errors[max(0, math.ceil(SHARE * len(errors)) - 1)]
+
+
+def judge(findings, nets, routed, steiner, extraction, estimated, layer_capacitance, out):
+    """Judge the placement estimate against extraction on the long nets and
+    report the global-routing estimate beside it. Both sides are wire
+    capacitance with coupling to other nets counted to ground, as the timer
+    reads the SPEF; pin capacitance is left out of both."""
+    placement, global_routing, pins = estimated["PLACEMENT"], estimated["GLOBAL"], estimated["PINS"]
+    long_nets = [name for name in nets if sum(routed[name][1].values()) >= LONG_NET_UM]
+    missing = [name for name in long_nets if name not in placement]
+    findings.expect(not missing, "every long net estimated at placement",
+                    f"{len(missing)} without, such as {', '.join(missing[:3])}")
+    unextracted = [name for name in long_nets if extraction.capacitance(name) <= 0]
+    findings.expect(not unextracted, "every long net has extracted capacitance",
+                    f"{len(unextracted)} without, such as {', '.join(unextracted[:3])}")
+    judged = [name for name in long_nets if name in placement and extraction.capacitance(name) > 0]
+    if not findings.expect(bool(judged), f"nets longer than {LONG_NET_UM:.0f} um to judge"):
+        return None
+    extracted = {name: extraction.capacitance(name) for name in judged}
+
+    # Write the per-net table
+    length = {name: sum(routed[name][1].values()) for name in judged}
+    from_routes = {name: sum(layer_capacitance.get(layer, 0.0) * value for layer, value in routed[name][1].items())
+                   for name in judged}
+    with open(out / "long_nets.csv", "w") as table:
+        table.write("net,kind,routed_um,steiner_um,placement_pf,global_route_pf,routed_table_pf,extracted_pf,"
+                    "coupling_pf,pin_pf,placement_ratio,global_route_ratio\n")
+        for name in sorted(judged, key=lambda name: placement[name] / extracted[name]):
+            routes = global_routing.get(name)
+            table.write(f"{name},{routed[name][0]},{length[name]:.1f},{steiner.get(name, 0):.1f},"
+                        f"{placement[name]:.5f},{'' if routes is None else f'{routes:.5f}'},"
+                        f"{from_routes[name]:.5f},{extracted[name]:.5f},"
+                        f"{extraction.coupling(name):.5f},{pins.get(name, 0):.5f},"
+                        f"{placement[name] / extracted[name]:.3f},"
+                        f"{'' if routes is None else f'{routes / extracted[name]:.3f}'}\n")
+    say(f"{len(judged)} nets longer than {LONG_NET_UM:.0f} um; table in {out / 'long_nets.csv'}")
+
+    # Show where the placement estimate misses
+    share, median = share_within(placement, extracted, judged)
+    under = [name for name in judged if placement[name] < (1 - TOLERANCE) * extracted[name]]
+    over = [name for name in judged if placement[name] > (1 + TOLERANCE) * extracted[name]]
+    detours = [name for name in under if steiner.get(name, 0) > 0 and length[name] > DETOUR * steiner[name]]
+
+    def coupling(names):
+        return statistics.median(extraction.coupling(name) / length[name] for name in names) if names else 0.0
+
+    say(f"placement estimate over extraction: median {median:.3f}; {len(under)} nets under by more than "
+        f"{100 * TOLERANCE:.0f}%, {len(over)} over; {100 * SHARE:.0f}% of the nets within "
+        f"{100 * spread(placement, extracted, judged):.0f}%")
+    say(f"  {len(detours)} of those under run more than {DETOUR:.1f} times their Steiner length")
+    coupled = sum(extraction.coupling(name) for name in judged) / sum(extracted.values())
+    say(f"  coupling to other nets is {100 * coupled:.0f}% of the extracted capacitance; a routed micron carries "
+        f"{coupling(judged):.3E} pF of it on the median net, {coupling(under):.3E} under, {coupling(over):.3E} over")
+    for kind in ("SIGNAL", "CLOCK"):
+        chosen = [name for name in judged if routed[name][0] == kind]
+        if chosen:
+            kind_share, kind_median = share_within(placement, extracted, chosen)
+            say(f"  {kind.lower()}: {100 * kind_share:.1f}% of {len(chosen)} within, median {kind_median:.3f}")
+
+    # Report the other estimates beside it
+    routed_share, routed_median = share_within(from_routes, extracted, judged)
+    say(f"the judged per-layer table on the routed lengths themselves: {100 * routed_share:.1f}% within, "
+        f"median {routed_median:.3f}; {100 * SHARE:.0f}% within {100 * spread(from_routes, extracted, judged):.0f}%")
+    with_pins = {name: placement[name] + pins.get(name, 0.0) for name in judged}
+    loaded = {name: extracted[name] + pins.get(name, 0.0) for name in judged}
+    pin_share, _ = share_within(with_pins, loaded, judged)
+    say(f"placement estimate with pin capacitance on both sides: {100 * pin_share:.1f}% within")
+    routes_missing = [name for name in judged if name not in global_routing]
+    global_share = None
+    if findings.expect(not routes_missing, "every long net estimated on the global routes",
+                       f"{len(routes_missing)} without, such as {', '.join(routes_missing[:3])}"):
+        global_share, global_median = share_within(global_routing, extracted, judged)
+        say(f"global-routing estimate (per-layer table on the stored global routes): {100 * global_share:.1f}% "
+            f"within, median {global_median:.3f}; {100 * SHARE:.0f}% within "
+            f"{100 * spread(global_routing, extracted, judged):.0f}%; not judged")
+
+    findings.expect(share >= SHARE,
+                    f"placement estimate (Steiner, set_wire_rc, on the routed placement) within "
+                    f"{100 * TOLERANCE:.0f}% of extraction on {100 * share:.1f}% of {len(judged)} nets longer than "
+                    f"{LONG_NET_UM:.0f} um, at least {100 * SHARE:.0f}%")
+    return share, global_share
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fit per-layer wire resistance and capacitance from the routed "
                                      "partition's extraction, write them as a set_layer_rc file for the flow, and "
@@ -276,12 +469,8 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/checks/rc_fit"))
     args = parser.parse_args()
     args.out.mkdir(parents=True, exist_ok=True)
-    failures = []
-
-    def expect(condition, label, detail=""):
-        say(f"pass {label}" if condition else f"FAIL {label}{': ' + detail if detail else ''}")
-        if not condition:
-            failures.append(label)
+    findings = Findings()
+    expect = findings.expect
 
     # inputs
     pairs = [(args.odb, args.spef)] + [tuple(pair) for pair in args.also]
@@ -298,30 +487,38 @@ def main():
 
     # Read the routed lengths, the Steiner lengths and the extraction of
     # each database, its nets named apart from the first's by a prefix.
-    routed, steiner, extracted = {}, {}, {}
+    routed, steiner = {}, {}
+    extraction = Extraction()
     for index, (odb, spef) in enumerate(pairs):
         prefix = f"{index}:" if index else ""
         say(f"reading the routed wires of {odb}")
         text, error = run_openroad(FACTS_TCL, {"DATABASE": str(odb)}, args.out, f"routed_{index}", args.timeout)
         if text is None:
-            say(f"FAIL routed lengths: {error}")
-            sys.exit(1)
-        for name, kind, lengths, cuts in re.findall(r"^NET (\S+) (\S+) \d+ ?(\S*) ?(\S*)$", text, re.M):
+            expect(False, "routed lengths", error)
+            findings.stop()
+        found, unparsed = parse(text, {"NET": r"NET (\S+) (\S+) \d+ ?(\S*) ?(\S*)", "STEINER": r"STEINER (\S+) (\S+)"},
+                                f"routed_{index}.txt")
+        expect(not unparsed, f"every line of the routed facts of {odb} read",
+               f"{len(unparsed)} unread, such as {unparsed[0] if unparsed else ''}")
+        for name, kind, lengths, cuts in found["NET"]:
             layer_lengths = {key: float(value) for key, value in (item.split("=") for item in lengths.split(",") if item)}
             cut_counts = {key: int(value) for key, value in (item.split("=") for item in cuts.split(",") if item)}
             routed[prefix + plain(name)] = (kind, layer_lengths, cut_counts)
-        steiner.update({prefix + plain(name): float(length)
-                        for name, length in re.findall(r"^STEINER (\S+) (\S+)$", text, re.M)})
+        steiner.update({prefix + plain(name): float(length) for name, length in found["STEINER"]})
         say(f"reading {spef}")
-        extracted.update({prefix + name: value for name, value in read_spef(spef).items()})
-    nets = [name for name in routed if name in extracted and sum(routed[name][1].values()) > 0]
-    say(f"{len(routed)} routed nets, {len(extracted)} extracted, {len(nets)} in both")
+        part = read_spef(spef)
+        expect(part.pin_capacitance == "NONE", f"{spef} leaves pin capacitance out, as the estimate does",
+               f"its *DESIGN_FLOW gives PIN_CAP {part.pin_capacitance or 'nothing'}")
+        uneven = part.uneven()
+        expect(not uneven, f"every net's total in {spef} is the sum of its capacitances",
+               f"{len(uneven)} differ, such as {', '.join(uneven[:3])}")
+        extraction.nets.update({prefix + name: value for name, value in part.nets.items()})
+    nets = [name for name in routed if name in extraction.nets and sum(routed[name][1].values()) > 0]
+    say(f"{len(routed)} routed nets, {len(extraction.nets)} extracted, {len(nets)} in both")
     expect(len(nets) >= 0.9 * max(1, len(routed)), "extraction covers the routed nets",
            f"{len(routed) - len(nets)} routed nets have no extraction")
-    expect(bool(nets), "nets to fit")
-    if not nets:
-        say(f"FAIL ({len(failures)} finding{'' if len(failures) == 1 else 's'})")
-        sys.exit(1)
+    if not expect(bool(nets), "nets to fit"):
+        findings.stop()
     platform_layers, platform_cuts = read_platform(PLATFORM_RC)
     technology, technology_cuts = read_technology(TECHNOLOGY_LEF)
 
@@ -329,12 +526,12 @@ def main():
     layers = [layer for layer in ROUTING_LAYERS if any(layer in routed[name][1] for name in nets)]
     cuts = [cut for cut in CUT_LAYERS if any(cut in routed[name][2] for name in nets)]
     rows = [[routed[name][1].get(layer, 0.0) for layer in layers] for name in nets]
-    capacitance = least_squares(rows, [extracted[name][0] for name in nets])
-    c_quality = quality(rows, [extracted[name][0] for name in nets], capacitance)
+    capacitance = least_squares(rows, [extraction.capacitance(name) for name in nets])
+    c_quality = quality(rows, [extraction.capacitance(name) for name in nets], capacitance)
     rows = [[routed[name][1].get(layer, 0.0) for layer in layers] + [routed[name][2].get(cut, 0) for cut in cuts]
             for name in nets]
-    resistance = least_squares(rows, [extracted[name][1] for name in nets])
-    r_quality = quality(rows, [extracted[name][1] for name in nets], resistance)
+    resistance = least_squares(rows, [extraction.resistance(name) for name in nets])
+    r_quality = quality(rows, [extraction.resistance(name) for name in nets], resistance)
     say(f"capacitance fit: R squared {c_quality[0]:.3f}, median error {100 * c_quality[1]:.1f}% per net")
     say(f"resistance fit: R squared {r_quality[0]:.3f}, median error {100 * r_quality[1]:.1f}% per net")
     expect(c_quality[0] >= 0.9, f"capacitance fit explains the nets (R squared {c_quality[0]:.3f})")
@@ -382,23 +579,15 @@ def main():
         else:
             expect(False, f"figures for {cut}", "no fit, platform or LEF figure")
 
-    # Scale the placement estimate to extraction on the long nets of each kind.
-    estimates = {}
-    for kind in ("SIGNAL", "CLOCK"):
-        chosen = [name for name in nets if routed[name][0] == kind and steiner.get(name, 0) > 0
-                  and sum(routed[name][1].values()) >= LONG_NET_UM]
-        if len(chosen) < 10:
-            chosen = [name for name in nets if routed[name][0] == kind and steiner.get(name, 0) > 0]
-        if not chosen:
-            if kind == "SIGNAL":
-                expect(False, "signal nets for the estimate", "none routed")
-            else:
-                say("no clock net routed; the clock estimate takes the signal figures")
-            continue
-        c_value = statistics.median(extracted[name][0] / steiner[name] for name in chosen)
-        r_value = statistics.median(extracted[name][1] / steiner[name] for name in chosen)
-        estimates[kind] = (r_value, c_value)
-        say(f"{kind.lower()} estimate from {len(chosen)} nets: {r_value:.4E} kohm/um, {c_value:.4E} pF/um a Steiner micron")
+    # Scale the placement estimate over every net of a kind, not over the long
+    # nets that the check judges, so that the check does not grade its own fit.
+    estimates = steiner_figures(nets, routed, steiner, extraction)
+    if "SIGNAL" not in estimates:
+        expect(False, "signal nets for the estimate", "none routed")
+    if "CLOCK" not in estimates:
+        say("no clock net routed; the clock estimate takes the signal figures")
+    for kind, (r_value, c_value, count) in estimates.items():
+        say(f"{kind.lower()} estimate from {count} nets: {r_value:.4E} kohm/um, {c_value:.4E} pF/um a Steiner micron")
     wire_lines = []
     for kind, flag in (("SIGNAL", "-signal"), ("CLOCK", "-clock")):
         value = estimates.get(kind) or estimates.get("SIGNAL")
@@ -412,44 +601,34 @@ def main():
         sources = ", ".join(f"{odb} and {spef}" for odb, spef in pairs)
         header = [f"# Generated by scripts/rc_fit.py from {sources}; do not edit",
                   "", "# per layer and cut, in kilohm and picofarad a micron"]
-        args.output.write_text("\n".join(header + lines + ["", "# placement estimate a Steiner micron"] +
-                                         wire_lines) + "\n")
+        footer = ["", "# placement estimate a Steiner micron, fitted over every net of its kind"]
+        args.output.write_text("\n".join(header + lines + footer + wire_lines) + "\n")
         say(f"wrote {args.output}")
-    estimated = {}
+    judged_layers, _ = read_platform(args.output)
+    expect(all(layer in judged_layers for layer in layers), f"{args.output} gives every routed layer a figure",
+           f"none for {', '.join(layer for layer in layers if layer not in judged_layers)}")
+    estimated = {"PLACEMENT": {}, "GLOBAL": {}, "PINS": {}}
     for index, (odb, _) in enumerate(pairs):
         prefix = f"{index}:" if index else ""
+        say(f"estimating {odb} with {args.output}")
         text, error = run_openroad(CHECK_TCL, {"DATABASE": str(odb), "RC_FILE": str(args.output)}, args.out,
                                    f"estimate_{index}", args.timeout)
         if text is None:
-            expect(False, f"placement estimate of {odb} with the written file", error)
-            say(f"FAIL ({len(failures)} finding{'' if len(failures) == 1 else 's'})")
-            sys.exit(1)
-        estimated.update({prefix + plain(name): float(value)
-                          for name, value in re.findall(r"^ESTIMATE (\S+) (\S+)$", text, re.M)})
-    long_nets = [name for name in nets if sum(routed[name][1].values()) >= LONG_NET_UM and name in estimated
-                 and extracted[name][0] > 0]
-    missing = [name for name in nets if sum(routed[name][1].values()) >= LONG_NET_UM and name not in estimated]
-    expect(not missing, "every long net estimated", f"{len(missing)} without, such as {', '.join(missing[:3])}")
-    ratios = sorted((estimated[name] / extracted[name][0], name) for name in long_nets)
-    within = [name for ratio, name in ratios if abs(ratio - 1) <= TOLERANCE]
-    with open(args.out / "long_nets.csv", "w") as table:
-        table.write("net,kind,routed_um,steiner_um,estimated_pf,extracted_pf,ratio\n")
-        for ratio, name in ratios:
-            table.write(f"{name},{routed[name][0]},{sum(routed[name][1].values()):.1f},{steiner.get(name, 0):.1f},"
-                        f"{estimated[name]:.5f},{extracted[name][0]:.5f},{ratio:.3f}\n")
-    if ratios:
-        say(f"{len(ratios)} nets longer than {LONG_NET_UM:.0f} um: estimate over extraction from {ratios[0][0]:.2f} "
-            f"to {ratios[-1][0]:.2f}, median {ratios[len(ratios) // 2][0]:.2f}; table in {args.out / 'long_nets.csv'}")
-        for ratio, name in ratios[:3] + ratios[-3:]:
-            say(f"  {ratio:5.2f} {name} ({routed[name][0].lower()}, {sum(routed[name][1].values()):.0f} um routed)")
-    share = len(within) / len(ratios) if ratios else 0.0
-    expect(len(ratios) > 0 and share >= SHARE,
-           f"placement estimate within {100 * TOLERANCE:.0f}% of extraction on {100 * share:.1f}% of "
-           f"{len(ratios)} nets longer than {LONG_NET_UM:.0f} um, at least {100 * SHARE:.0f}%")
+            expect(False, f"estimate of {odb} with {args.output}", error)
+            findings.stop()
+        patterns = {key: rf"{key} (\S+) (\S+)" for key in estimated}
+        patterns["GUIDES"] = r"GUIDES (\d+)"
+        found, unparsed = parse(text, patterns, f"estimate_{index}.txt")
+        expect(not unparsed, f"every line of the estimate of {odb} read",
+               f"{len(unparsed)} unread, such as {unparsed[0] if unparsed else ''}")
+        expect(bool(found["GUIDES"]) and int(found["GUIDES"][0][0]) > 0, f"{odb} keeps its global routes")
+        for key, values in estimated.items():
+            values.update({prefix + plain(name): float(value) for name, value in found[key]})
+    judge(findings, nets, routed, steiner, extraction, estimated,
+          {layer: value[1] for layer, value in judged_layers.items()}, args.out)
 
-    if failures:
-        say(f"FAIL ({len(failures)} finding{'' if len(failures) == 1 else 's'})")
-        sys.exit(1)
+    if findings.failures:
+        findings.stop()
     say("PASS")
 
 
