@@ -119,3 +119,14 @@ DRC are given from the stage where they are first measured.
      - 0
      - 503,035
      - Partition sign-off: second pass
+   * - P6
+     - ``rds_part``
+     - 1397a6a
+     - GDS, whole sign-off run (PASS)
+     - +1.010 (sign-off met)
+     - 0.000
+     - +0.053 (sign-off met)
+     - 0
+     - 0
+     - 506,588
+     - Partition sign-off: third pass
