@@ -69,7 +69,11 @@ set clock_leaf_buffer sg13g2_buf_8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
 set clock_trunk_y [expr {($part_band_top + $die_height) / 2.0}]
-set clock_trunk_step 500.0
+# Trunk buffers stand 1 mm apart: at 500 um the partitions' pins saw the edge
+# at 2.79 ns, which with the partition's 2.215 ns inside put its latest
+# registers over the 5.1 ns insertion target, and a stage's delay is mostly
+# the buffer's own.
+set clock_trunk_step 1000.0
 set clock_buffer_delay 0.09
 set clock_leaf_margin 0.1
 # A late gate's tap has a buffer every 400 um; its wire is counted at
