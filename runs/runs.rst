@@ -130,3 +130,14 @@ DRC are given from the stage where they are first measured.
      - 0
      - 506,588
      - Partition sign-off: third pass
+   * - T5
+     - ``rds_top``
+     - b5b36d5
+     - GDS, sign-off run without DRC (FAIL)
+     - -0.063 (sign-off -0.536)
+     - -0.101
+     - -0.090 (sign-off -0.064)
+     - 0
+     - 0 router, deck not run
+     - 590,727
+     - Top clock tree and routing: second pass
