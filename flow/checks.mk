@@ -15,7 +15,7 @@ RC_FIT_ARGS ?=
 
 .PHONY: checks scan-shift scan-shift-rds_part scan-shift-rds_top four-state four-state-rds_part four-state-rds_top \
   four-state-synth four-state-synth-rds_part four-state-synth-rds_top clock-skew flat-timing partition-area \
-  rc-fit rc-check
+  rc-fit rc-check test-checks
 
 checks: scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check
 
@@ -56,3 +56,9 @@ rc-fit:
 
 rc-check:
 	$(PYTHON) scripts/rc_fit.py --check-only $(RC_FIT_ARGS)
+
+# the checks' own tests, on broken copies of real inputs
+# Run all five before failing, so that one missing input hides no other test.
+CHECK_TESTS = test_scan_shift test_four_state test_clock_skew test_flat_timing test_partition_area
+test-checks:
+	@status=0; for test in $(CHECK_TESTS); do $(PYTHON) scripts/$$test.py || status=1; done; exit $$status

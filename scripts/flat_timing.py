@@ -149,6 +149,7 @@ class Spef:
         self.divider = "/"
         self.delimiter = ":"
         self.nets = []
+        self.ports = set()
         net = None
         section = "header"
         with open(path) as spef:
@@ -183,6 +184,8 @@ class Spef:
                     net = None
                 elif section == "*NAME_MAP" and len(words) == 2:
                     self.names[head] = words[1]
+                elif section == "*PORTS":
+                    self.ports.add(self.name(head))
                 elif section in ("conns", "caps", "res") and net is not None:
                     net[section].append(words)
 
@@ -210,10 +213,10 @@ def joined_spef(top_path, part_path, target):
     divider = top.divider
 
     def inner(instance, token, port):
-        """A partition node as the top sees it; the port's own node is the top's pin node."""
+        """A partition node as the top sees it; a port's node is the top's pin node."""
         name = part.name(token)
-        if name == port:
-            return f"{instance}{top.delimiter}{port}"
+        if name == port or name in part.ports:
+            return f"{instance}{top.delimiter}{name}"
         if part.divider != divider:
             name = re.sub(rf"(?<!\\){re.escape(divider)}", "\\" + divider, name)
         head, mark, tail = name.rpartition(part.delimiter)
