@@ -78,11 +78,16 @@ proc clock_banks_early {port advance} {
 
 # A buffer of the clock list on an instance's clock input, placed beside it.
 proc clock_buffer_before {inst master location} {
-  set block [ord::get_db_block]
   set input [$inst findITerm CLK]
   if {$input eq "NULL"} {
     set input [$inst findITerm A]
   }
+  return [clock_buffer_on $input $master $location]
+}
+
+# A buffer of the clock list ahead of one clock pin.
+proc clock_buffer_on {input master location} {
+  set block [ord::get_db_block]
   set index 0
   while {[$block findInst clkbuf_balance_$index] ne "NULL"} {
     incr index
@@ -132,6 +137,64 @@ proc balance_clock_leaves {port margin parasitics} {
   puts [format "clock: %s leaves from %.3f to %.3f ns, median %.3f: %d delayed" $port \
     [lindex $sorted 0] [lindex $sorted end] $median $early]
   return [list $early $spread]
+}
+
+# Delay each leaf whose registers come early on routed wires against a
+# reference, by clock buffers ahead of its driver. The reference is the
+# median leaf, or at a level with partitions their registers, which are
+# first brought to the median by clock buffers ahead of their clock pins.
+proc balance_routed_leaves {port margin} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_tree_buffer]
+  set leaves [dict create]
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $port] {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $time
+    lappend times $time
+  }
+  set reference [lindex [lsort -real $times] [expr {[llength $times] / 2}]]
+
+  # partitions to the median
+  set parts [expr {[llength $::hardened] ? [instances_of [lindex $::hardened 0]] : {}}]
+  set pins [lmap name $parts {expr {[[$block findInst $name] findITerm $port] ne "NULL" ? $name : [continue]}}]
+  if {[llength $pins]} {
+    set arrivals [lmap name $pins {get_property [get_pins $name/$port] arrival_max_rise}]
+    set inside [part_insertion $::env(BLOCK_VIEWS)/[lindex $::hardened 0]_slow.clock]
+    set registers [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] + $inside}]
+    set count [expr {max(0, int(round(($reference - $registers) / $::clock_buffer_delay)))}]
+    foreach name $pins {
+      set pin [[$block findInst $name] findITerm $port]
+      set box [$pin getBBox]
+      set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 10.0}]]
+      for {set step 0} {$step < $count} {incr step} {
+        clock_buffer_on $pin $master $location
+      }
+    }
+    puts [format "clock: %s partitions' registers at %.3f ns against a median of %.3f ns, %d buffers ahead of each" \
+      $port $registers $reference $count]
+    set reference [expr {$registers + $count * $::clock_buffer_delay}]
+  }
+
+  # early leaves to the reference
+  set delayed 0
+  set added 0
+  dict for {name values} $leaves {
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set driver [net_driver [$block findNet $name]]
+    if {$driver eq "" || $mean >= $reference - $margin / 2.0} {
+      continue
+    }
+    set inst [$driver getInst]
+    set count [expr {int(round(($reference - $mean) / $::clock_buffer_delay))}]
+    for {set step 0} {$step < $count} {incr step} {
+      clock_buffer_before $inst $master [centre $inst]
+    }
+    incr delayed
+    incr added $count
+  }
+  puts [format "clock: %s leaves on routed wires from %.3f to %.3f ns, %d delayed by %d buffers to %.3f ns" $port \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $delayed $added $reference]
 }
 
 # Hang a clock port's sinks on regions, each with a buffer of its own at its
@@ -185,6 +248,48 @@ proc hang_clock_regions {port regions master} {
     error "clock: [llength $sinks] sinks of $port in no region"
   }
   return $nets
+}
+
+# Split each clock net with more loads than the kit's fanout limit into
+# groups by place, each behind a clock buffer of its own at its centre. The
+# tree builder can leave a 16-way net at the top of a small region's tree
+# (clk_region_south_2 in run T6).
+proc split_wide_clock_nets {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_tree_buffer]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] <= $::clock_fanout} {
+      continue
+    }
+    set loads [lsort -real -index 1 [lmap iterm $loads {list $iterm {*}[centre [$iterm getInst]]}]]
+    set groups [expr {int(ceil([llength $loads] / double($::clock_fanout)))}]
+    set size [expr {int(ceil([llength $loads] / double($groups)))}]
+    for {set index 0} {$index < $groups} {incr index} {
+      set group [lrange $loads [expr {$index * $size}] [expr {($index + 1) * $size - 1}]]
+      set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+      set name "clkbuf_split_[incr ::split_index]"
+      set buffer [odb::dbInst_create $block $master $name]
+      set output [odb::dbNet_create $block "clk_split_$::split_index"]
+      $output setSigType CLOCK
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+      $buffer setPlacementStatus PLACED
+    }
+    incr split
+  }
+  puts "clock: $split clock nets over the fanout limit split"
 }
 
 # Nets that clock gates drive.

@@ -48,6 +48,19 @@ unset_dont_use $kit_hold
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_dont_use $kit_hold
 
+# Route once to read the clock on routed wires, and delay the leaves that
+# come early. A round of the resizer after clock buffers that odb adds under
+# global-routing parasitics stops with EST-0104, so timing is repaired on
+# these buffers in the global-route stage, a session of its own.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 50 -allow_congestion
+estimate_parasitics -global_routing
+foreach port $clock_ports {
+  balance_routed_leaves $port $clock_leaf_margin
+}
+
 # legalise
 detailed_placement
 optimize_mirroring

@@ -52,7 +52,35 @@ proc load_stage {stage {corners slow}} {
   # place of the platform's table: its resistance on Metal2 to Metal5 is five
   # times the extracted one.
   source flow/layer_rc.tcl
+  corner_wire_rc $corners
   set_dont_use [concat $::kit_dont_use $::kit_hold]
+}
+
+# Scale the wire capacitance of each loaded corner as sign-off does, since
+# the kit's extraction rules are nominal only: 1.12 times at the slow corner
+# and 0.88 times at the fast one. With nominal figures the top's long paths
+# read 0.47 ns better in the flow than in sign-off (run T5).
+proc corner_wire_rc {corners} {
+  if {[llength $corners] < 2} {
+    return
+  }
+  set stream [open flow/layer_rc.tcl]
+  set text [read $stream]
+  close $stream
+  foreach corner $corners {
+    set scale [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+    foreach {line layer resistance capacitance} [regexp -all -inline -line \
+        {^set_layer_rc -layer (\S+) -resistance (\S+) -capacitance (\S+)$} $text] {
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+    foreach {line via resistance} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)$} $text] {
+      set_layer_rc -corner $corner -via $via -resistance $resistance
+    }
+    foreach {line kind resistance capacitance} [regexp -all -inline -line \
+        {^set_wire_rc -(signal|clock) -resistance (\S+) -capacitance (\S+)$} $text] {
+      set_wire_rc -$kind -corner $corner -resistance $resistance -capacitance [expr {$capacitance * $scale}]
+    }
+  }
 }
 
 # Route signals and clocks within the level's layer range.

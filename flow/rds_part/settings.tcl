@@ -7,7 +7,7 @@ set sdc_shift constraints/rds_part_shift.sdc
 set bank_count 3
 set hardened {}
 
-# synthesis and scan: the partition keeps only registers marked keep, the duplicated new-object registers
+# synthesis and scan
 set keep_registers 0
 set clock_period_ps 7485
 set scan_chains 8
@@ -15,7 +15,6 @@ set scan_stitched 1
 set scan_clocks [lrepeat 8 core_clk]
 set scan_order bands
 set scan_column 30.0
-# The partition has no return registers.
 set scan_return_pattern {}
 set scan_segment_end {}
 
@@ -65,7 +64,8 @@ set clock_buffer_delay 0.09
 
 # Timing repair. The routed wires' slew and setup get margins, since the
 # partition lost 0.75 ns between global route and extraction on slews of up
-# to 3.6 ns that placement had not seen.
+# to 3.6 ns that placement had not seen. A slew margin of 20% left 20 pins
+# over the limit after extraction (run P5).
 set setup_margin 0.1
 set hold_margin 0.08
 set route_setup_margin 0.2

@@ -162,6 +162,15 @@ proc balance_clock_groups {port region_nets target margin} {
   estimate_parasitics -placement
 }
 
+# Estimate the clock at Metal3's figures, where its long nets route, since
+# the fitted Steiner figure (1.18 ohm a micron) holds for short leaf nets
+# with many vias. With it the leaves' spread at global route fell from
+# 1.32 ns to 0.63 ns in a trial of run T5's placement.
+foreach corner {slow fast} {
+  set_wire_rc -clock -corner $corner -layer Metal3
+}
+estimate_parasitics -placement
+
 set block [ord::get_db_block]
 set parts [instances_of rds_part]
 set master [[ord::get_db] findMaster $clock_tree_buffer]
@@ -244,6 +253,8 @@ clock_tree_synthesis -clk_nets [join $trees] \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none -dont_use_dummy_load -repair_clock_nets -no_obstruction_aware
+set ::split_index 0
+split_wide_clock_nets
 detailed_placement
 
 # Delay each region's registers, and those behind each clock gate, to the

@@ -70,9 +70,9 @@ set clock_cluster_diameter 60
 set clock_buffer_distance 200
 set clock_trunk_y [expr {($part_band_top + $die_height) / 2.0}]
 # Trunk buffers stand 1 mm apart: at 500 um the partitions' pins saw the edge
-# at 2.79 ns, which with the partition's 2.215 ns inside put its latest
-# registers over the 5.1 ns insertion target, and a stage's delay is mostly
-# the buffer's own.
+# at 2.79 ns after the tree, which with the partition's 2.215 ns inside put
+# its latest registers over the 5.1 ns insertion target. At 1 mm they see it
+# at 2.64 ns (run T5).
 set clock_trunk_step 1000.0
 set clock_buffer_delay 0.09
 set clock_leaf_margin 0.1
