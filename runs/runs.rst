@@ -141,3 +141,14 @@ DRC are given from the stage where they are first measured.
      - 0 router, deck not run
      - 590,727
      - Top clock tree and routing: second pass
+   * - P7
+     - ``rds_part``
+     - 1e4d7ec
+     - GDS, whole sign-off run (PASS)
+     - +1.207 (sign-off +0.839)
+     - 0.000
+     - +0.045 (sign-off +0.050)
+     - 26 cells at global route
+     - 0
+     - 525,800
+     - Partition: wire capacitance by corner and leaves balanced on routed wires
