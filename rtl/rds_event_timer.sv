@@ -65,8 +65,10 @@ module rds_event_timer
   logic        read_due;
   logic [11:0] read_event;
 
-  logic [LINKS-1:0] sighting_match;
-  logic [11:0] lowest_event;
+  logic [LINKS-1:0]       sighting_match;
+  logic [LINKS-1:0]       sighting_first;
+  logic [LINKS-1:0][11:0] sighting_next;
+  logic [11:0] lowest_next;
   logic        lowest_match;
   logic        note_now;
   logic        lock_now;
@@ -104,20 +106,30 @@ module rds_event_timer
   end
 
   // While armed the event number holds the noted number plus one, so each
-  // link's lock compare is against a register, ahead of the select.
+  // link's lock compare is against a register, ahead of the select. Each
+  // link's next number is formed alongside, so that the increment is off
+  // the path from the sightings to the event number.
   for (genvar link = 0; link < LINKS; link++) begin : g_match
     assign sighting_match[link] = sighting_event[link] == event_number;
+    assign sighting_next[link] = sighting_event[link] + 12'd1;
   end
 
   // pick the lowest-numbered link's header
   always_comb begin
-    lowest_event = '0;
+    logic lower;
+    lower = 1'b0;
+    for (int link = 0; link < LINKS; link++) begin
+      sighting_first[link] = sighting_valid[link] && !lower;
+      lower = lower || sighting_valid[link];
+    end
+  end
+
+  always_comb begin
+    lowest_next = '0;
     lowest_match = 1'b0;
-    for (int link = LINKS - 1; link >= 0; link--) begin
-      if (sighting_valid[link]) begin
-        lowest_event = sighting_event[link];
-        lowest_match = sighting_match[link];
-      end
+    for (int link = 0; link < LINKS; link++) begin
+      lowest_next = lowest_next | ({12{sighting_first[link]}} & sighting_next[link]);
+      lowest_match = lowest_match || (sighting_first[link] && sighting_match[link]);
     end
   end
 
@@ -154,7 +166,7 @@ module rds_event_timer
 
   always_comb begin
     if (note_now) begin
-      event_next = lowest_event + 12'd1;
+      event_next = lowest_next;
     end else if (window_end) begin
       event_next = event_number + 12'd1;
     end else begin
