@@ -57,6 +57,10 @@ foreach {layer adjustment} $route_adjustments {
 }
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
+if {[info procs trim_late_groups] ne ""} {
+  trim_late_groups core_clk $region_nets $clock_leaf_margin
+  estimate_parasitics -global_routing
+}
 foreach port $clock_ports {
   balance_routed_leaves $port $clock_leaf_margin
 }

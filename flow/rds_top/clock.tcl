@@ -162,6 +162,60 @@ proc balance_clock_groups {port region_nets target margin} {
   estimate_parasitics -placement
 }
 
+# Take clock buffers of the balancing chains out ahead of each region or
+# clock gate whose registers come late on routed wires against the median
+# register, one for each buffer delay of lateness. Chain buffers stand
+# stacked beside one another, so bypassing one leaves no long wire. In run
+# T6 the west end's chain of 38 buffers came out 0.35 ns late at global
+# route, and the ring bridge's gated registers 0.43 ns late.
+proc trim_late_groups {port region_nets margin} {
+  set block [ord::get_db_block]
+  set latency [register_latencies $port]
+  set times [lsort -real [dict values $latency]]
+  set median [lindex $times [expr {[llength $times] / 2}]]
+  set groups {}
+  foreach name $region_nets {
+    set buffer [[net_driver [$block findNet $name]] getInst]
+    lappend groups [$buffer findITerm A] [ungated_registers [$block findNet $name]]
+  }
+  foreach gate [$block getInsts] {
+    if {[$gate findITerm GCLK] ne "NULL"} {
+      lappend groups [$gate findITerm CLK] [gated_registers $gate]
+    }
+  }
+  set trimmed 0
+  set removed 0
+  foreach {input registers} $groups {
+    set mean [mean_latency $latency $registers]
+    if {$mean eq "" || $mean <= $median + $margin} {
+      continue
+    }
+    set count [expr {int(round(($mean - $median) / $::clock_buffer_delay))}]
+    set taken 0
+    while {$taken < $count} {
+      set net [$input getNet]
+      set driver [net_driver $net]
+      if {$driver eq "" || ![string match clkbuf_balance_* [[$driver getInst] getName]]
+          || [llength [$net getITerms]] != 2} {
+        break
+      }
+      set chain [$driver getInst]
+      set upstream [[$chain findITerm A] getNet]
+      $input disconnect
+      $input connect $upstream
+      odb::dbInst_destroy $chain
+      odb::dbNet_destroy $net
+      incr taken
+    }
+    if {$taken} {
+      incr trimmed
+      incr removed $taken
+    }
+  }
+  puts [format "clock: %s median %.3f ns on routed wires, %d late groups lost %d chain buffers" $port $median \
+    $trimmed $removed]
+}
+
 # Estimate the clock at Metal3's figures, where its long nets route, since
 # the fitted Steiner figure (1.18 ohm a micron) holds for short leaf nets
 # with many vias. With it the leaves' spread at global route fell from
