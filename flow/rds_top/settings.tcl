@@ -91,7 +91,10 @@ set clock_bank_buffer_delay 0.12
 # to 3.6 ns that placement had not seen. A slew margin of 20% left 20 pins of
 # the partition over the limit after extraction (run P5).
 set setup_margin 0.1
-set hold_margin 0.08
+# The top's hold margin covers the fast corner's drift from global route to
+# extraction: 0.08 ns left 40 scan hops up to 0.125 ns short in sign-off
+# (run T6).
+set hold_margin 0.15
 set route_setup_margin 0.2
 set route_slew_margin 40
 
