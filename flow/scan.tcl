@@ -275,11 +275,17 @@ proc stitch_scan {} {
     }
     set registers [scan_registers $port]
 
-    # Return registers end their chains already in the RTL: each takes its
-    # chain's end on its data input, so its scan input shares that net.
+    # Return registers end their chains already in the RTL: each one's scan
+    # input takes its chain's end from the block pin that the settings name
+    # for the scan output that the register drives.
     set returns [lmap inst $registers {expr {[string match $::scan_return_pattern [$inst getName]] ? $inst : [continue]}}]
     foreach inst $returns {
-      [$inst findITerm SCD] connect [[$inst findITerm D] getNet]
+      set port [[lindex [[[$inst findITerm Q] getNet] getBTerms] 0] getName]
+      if {![regexp {\[(\d+)\]$} $port -> chain]} {
+        error "scan: return register [$inst getName] drives no scan output"
+      }
+      lassign [split [lindex $::scan_return_from $chain] /] name pin
+      [$inst findITerm SCD] connect [[[$block findInst $name] findITerm $pin] getNet]
       [$inst findITerm SCE] connect $enable
     }
     set registers [lmap inst $registers {expr {$inst in $returns ? [continue] : $inst}}]

@@ -612,15 +612,16 @@ module rds_top
   );
 
   // Each core chain returns from partition 3 through a register at the west
-  // end, beside its scan_out pin, so that the 6 mm return has a whole cycle
-  // in both modes. The register is the chain's last element: the flow feeds
-  // its scan input from the same net as its data input. The flow stitches
-  // the ring clock's chain, which is left open here.
+  // end, beside its scan_out pin, so that the 6 mm return has a whole cycle.
+  // The register is the chain's last element, and the flow feeds its scan
+  // input from partition 3's scan output. It holds 0 outside scan mode,
+  // since the partitions' chain ends carry data that can be unknown after
+  // reset. The flow stitches the ring clock's chain, which is left open here.
   always_ff @(posedge core_clk or negedge core_sync_rst_n) begin
     if (!core_sync_rst_n) begin
       scan_out[7:0] <= '0;
     end else begin
-      scan_out[7:0] <= scan_chain[PARTS-1];
+      scan_out[7:0] <= scan_mode ? scan_chain[PARTS-1] : '0;
     end
   end
   assign scan_out[8] = 1'b0;

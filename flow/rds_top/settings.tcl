@@ -52,8 +52,9 @@ set scan_clocks [concat [lrepeat 8 core_clk] ring_clk]
 set scan_order loop
 set scan_column 40.0
 # The west-end return registers, which drive scan_out, end the core chains
-# in the RTL.
+# in the RTL and take partition 3's scan outputs.
 set scan_return_pattern {scan_out*}
+set scan_return_from [lmap chain {0 1 2 3 4 5 6 7} {format "u_part3/scan_out\[%d\]" $chain}]
 set scan_loop_start [expr {($part_band_bottom + $part_band_top) / 2.0}]
 set scan_segment_end [lmap chain {0 1 2 3 4 5 6 7} {format "u_part0/scan_in\[%d\]" $chain}]
 
