@@ -280,8 +280,23 @@ proc stitch_scan {} {
     # for the scan output that the register drives.
     set returns [lmap inst $registers {expr {[string match $::scan_return_pattern [$inst getName]] ? $inst : [continue]}}]
     foreach inst $returns {
-      set port [[lindex [[[$inst findITerm Q] getNet] getBTerms] 0] getName]
-      if {![regexp {\[(\d+)\]$} $port -> chain]} {
+      set output ""
+      set nets [list [[$inst findITerm Q] getNet]]
+      for {set depth 0} {$depth < 4 && $output eq "" && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+          foreach bterm [$net getBTerms] {
+            set output [$bterm getName]
+          }
+          foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} {
+              lappend next [[[$iterm getInst] findITerm X] getNet]
+            }
+          }
+        }
+        set nets $next
+      }
+      if {![regexp {^scan_out\[(\d+)\]$} $output -> chain]} {
         error "scan: return register [$inst getName] drives no scan output"
       }
       lassign [split [lindex $::scan_return_from $chain] /] name pin
