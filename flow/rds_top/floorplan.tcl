@@ -48,13 +48,16 @@ foreach name $banks x $places {
 }
 
 # Keep cells off the banks' edges and out of the partitions' surroundings.
+# Rows stop 4 um short of the macros' sides, since at 2 um the rows' NWell
+# came within 1.8 um of the banks' own (rule NW.b1, 80 markers in run T6).
 foreach name [concat $banks $parts] {
   set box [[$block findInst $name] getBBox]
   set halo [expr {round($bank_halo * 1000)}]
-  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+  set side [expr {round($bank_halo_side * 1000)}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $side}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $side}] [expr {[$box yMax] + $halo}]
 }
-cut_rows -halo_width_x $bank_halo -halo_width_y $bank_halo
+cut_rows -halo_width_x $bank_halo_side -halo_width_y $bank_halo
 
 # Remove the rows in the channels between partitions, which carry wires only.
 # Their rails would lie between the grid's straps with nothing to feed them.
@@ -96,6 +99,32 @@ foreach term [$block getBTerms] {
   if {![llength [$term getBPins]]} {
     error "floorplan: pin [$term getName] has no place"
   }
+}
+
+# Lengthen every pin into the die to its layer's minimum area, in steps of
+# 0.1 um, since a pin that no wire widens is a shape of its own (rule M4.d,
+# 25 markers on the output pins in run T6).
+set die [$block getDieArea]
+foreach term [$block getBTerms] {
+  set pin [lindex [$term getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  set layer [$box getTechLayer]
+  lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+  set upright [expr {$y0 == [$die yMin] || $y1 == [$die yMax]}]
+  set along [expr {($upright ? $x1 - $x0 : $y1 - $y0) / 1000.0}]
+  set depth [expr {round(1000 * ceil([$layer getArea] / $along * 10.0 - 1e-6) / 10.0)}]
+  if {$depth <= ($upright ? $y1 - $y0 : $x1 - $x0)} {
+    continue
+  }
+  if {$y0 == [$die yMin]} { set y1 [expr {$y0 + $depth}] }
+  if {$y1 == [$die yMax]} { set y0 [expr {$y1 - $depth}] }
+  if {$x0 == [$die xMin]} { set x1 [expr {$x0 + $depth}] }
+  if {$x1 == [$die xMax]} { set x0 [expr {$x1 - $depth}] }
+  set status [$pin getPlacementStatus]
+  odb::dbBPin_destroy $pin
+  set pin [odb::dbBPin_create $term]
+  odb::dbBox_create $pin $layer $x0 $y0 $x1 $y1
+  $pin setPlacementStatus $status
 }
 
 # Replace registers by scan registers now, since the replacement fails once

@@ -38,6 +38,7 @@ set part_band_top 1170.0
 set centre_gap 200.0
 set core_margin 3.78
 set bank_halo 2.0
+set bank_halo_side 4.0
 set bank_spacing 20.0
 
 # placement
