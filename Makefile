@@ -107,12 +107,19 @@ build/$(1)/7_route.odb: build/$(1)/7_route.key
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/route.tcl > build/$(1)/route.log
 	@cat build/$(1)/7_route.rpt
 
-build/$(1)/final.key: build/$(1)/7_route.odb flow/final.tcl $(COMMON) \
+build/$(1)/7_eco.key: build/$(1)/7_route.odb flow/eco.tcl flow/scale_spef.py $(COMMON) \
+  flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
+build/$(1)/7_eco.odb: build/$(1)/7_eco.key
+	@echo "== $(1): hold repair on the routed database"
+	LEVEL=$(1) OUT=build/$(1) PYTHON=$(PYTHON) $(OPENROAD) flow/eco.tcl > build/$(1)/eco.log
+	@cat build/$(1)/7_eco.rpt
+
+build/$(1)/final.key: build/$(1)/$(FINAL_FROM_$(1)).odb flow/final.tcl $(COMMON) \
   flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
 build/$(1)/final.def build/$(1)/final.v build/$(1)/final.spef: build/$(1)/final.odb
 build/$(1)/final.odb: build/$(1)/final.key
 	@echo "== $(1): final database and reports"
-	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/final.tcl > build/$(1)/final.log
+	LEVEL=$(1) OUT=build/$(1) FROM=$(FINAL_FROM_$(1)) $(OPENROAD) flow/final.tcl > build/$(1)/final.log
 	@cat build/$(1)/final.rpt
 
 build/$(1)/gds.key: build/$(1)/final.def flow/gds.py $(KIT_LEF) $(KIT_GDS) $(3)
@@ -155,6 +162,11 @@ build/$(1)/scan.ok: build/$(1)/scan.key
 	$(PYTHON) scripts/check_scan.py $(1) build/$(1)/4_place.odb
 	touch $$@
 endef
+
+# The top's routed database gets a last hold repair at sign-off's extraction;
+# the partition closes without one.
+FINAL_FROM_rds_part := 7_route
+FINAL_FROM_rds_top := 7_eco
 
 PART_VIEW_FILES := $(PART_VIEWS)/rds_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/rds_part_$(corner).lib)
 PART_EARLY_FILES := $(PART_EARLY)/rds_part.lef $(foreach corner,slow typ fast,$(PART_EARLY)/rds_part_$(corner).lib)

@@ -1,7 +1,8 @@
 # Final database, netlist and reports of a routed level
 source flow/lib.tcl
 set ::clock_tree_built 1
-load_stage 7_route {slow fast}
+set from [expr {[info exists ::env(FROM)] ? $::env(FROM) : "7_route"}]
+load_stage $from {slow fast}
 global_connect
 
 # Write the database and the DEF before extraction, which drops the router's
@@ -28,6 +29,6 @@ set figures [clock_figures]
 foreach port $clock_ports {
   set figures [dict merge $figures [check_clock_network $port]]
 }
-dict set figures drc_markers [drc_markers $out/7_route_drc.rpt]
+dict set figures drc_markers [drc_markers $out/${from}_drc.rpt]
 dict set figures antenna_violations [check_antennas -report_file $out/final_antenna.rpt]
 report_stage final $figures

@@ -1,0 +1,98 @@
+# Hold repair on the routed database
+source flow/lib.tcl
+set ::clock_tree_built 1
+load_stage 7_route {slow fast}
+
+# Extract the routed wires and time each corner at sign-off's capacitance,
+# 1.12 times the kit's nominal rules at the slow corner and 0.88 times at the
+# fast one.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
+write_spef $out/7_eco_nominal.spef
+foreach {corner factor} {slow 1.12 fast 0.88} {
+  exec $::env(PYTHON) flow/scale_spef.py $out/7_eco_nominal.spef $out/7_eco_$corner.spef --factor $factor
+  read_spef -corner $corner $out/7_eco_$corner.spef
+}
+puts [format "eco: routed, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+
+# Note each net's pins and each cell's place, to find what the repair touches.
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+  dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+}
+set places [dict create]
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+
+# Repair hold with the delay cells freed, keeping setup, and legalise the
+# new cells among the old, which stay where they are. The margin is small,
+# since the timing here is sign-off's own.
+set eco_hold_margin 0.05
+remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+unset_dont_use $kit_hold
+repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
+set_dont_use $kit_hold
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Count the nets whose pins changed or moved, then route every signal net
+# again on its guides: the detailed router stops on the old wires' off-grid
+# jogs at the banks' pins (DRT-1010) when it reads them back.
+set touched 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
+  set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]} {
+      set moved 1
+    }
+  }
+  incr touched $moved
+}
+puts "eco: $touched nets changed or moved"
+global_route -end_incremental
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
+
+# Repair antennas the new wires left, then fill.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas -report_file $out/7_eco_antenna.rpt]
+  puts "eco: round $round, $violations antenna violations"
+  if {!$violations} {
+    break
+  }
+  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+  detailed_placement
+  check_placement -verbose
+  detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
+}
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+# report
+set markers [drc_markers $out/7_eco_drc.rpt]
+report_stage 7_eco [list drc_markers $markers antenna_violations [check_antennas]]
+write_db $out/7_eco.odb
