@@ -466,12 +466,14 @@ needed, and no chain ends on a synchroniser's first stage.
 Two registers of each core chain stand in the RTL at the west end, both
 reset by the core reset. The head register (``scan_head``) loads ``scan_in``
 and drives partition 0's scan inputs, and the top segment ends on its scan
-input. The return register drives ``scan_out`` and loads partition 3's scan
-outputs, on both its data and its scan input. The 6 mm return from partition
-3 then has a whole clock cycle, where the 3.8 ns output budget alone missed by
-1.2 ns, and partition 0's scan inputs come from the same register in the RTL
-and in the netlist. Each core chain is therefore one register longer at each
-end than its flops in the top segment and the partitions. Clock gates are
+input. The return register drives ``scan_out`` and takes partition 3's scan
+output on its scan input, and on its data input while ``scan_mode`` is high.
+Outside scan mode it holds 0, because the partitions' chain ends carry link
+data that can be unknown after reset. The 6 mm return from partition 3 then
+has a whole clock cycle, where the 3.8 ns output budget alone missed by 1.2
+ns, and partition 0's scan inputs come from the same register in the RTL and
+in the netlist. Each core chain is therefore one register longer at each end
+than its flops in the top segment and the partitions. Clock gates are
 ``sg13g2_slgcp_1`` with the test enable driven by ``scan_en``. With
 ``scan_mode`` high the reset synchronisers pass the reset pin straight
 through.
@@ -518,10 +520,11 @@ RTL freeze so that each partition's standard cells and macros fill 52% of its
 core, and it never grows after that. The length is 200 + 4 partition widths +
 3 channels of 30 + 60 um.
 
-The first synthesis of the partition sets the trial width. Its standard cells
-and three banks fill 52% of a 900 um high core that is 1,515.84 um wide, so
-the die is 200 + 4 x 1,515.84 + 90 + 60 = 6,413.36 um long, a ratio of 5.0.
-This length holds until RTL freeze.
+The RTL is frozen (see RTL freeze). With the frozen RTL the partition's
+standard cells and three banks fill 52.2% of a 900 um high core that is
+1,515.84 um wide at the floorplan, the width that the first synthesis set.
+The die is therefore 200 + 4 x 1,515.84 + 90 + 60 = 6,413.36 um long and
+1,280 um high, 8,209,101 um2 with a ratio of 5.0, and it never grows.
 
 From south to north there are three bands. The south band (0 to 270 um)
 holds the four top banks in one row on the south edge, mirrored so their pins
@@ -576,6 +579,16 @@ partition and 0.3 ns between the top's branches. The insertion delay target is
 5.1 ns. Port budgets count from the mean clock arrival at the port registers,
 so they do not limit the insertion delay.
 
+The top's registers hang on regions, one above each partition, four in the
+south band and one at the west end, each with a tree of its own behind a
+chain of clock buffers that brings its registers to the partitions' pin
+arrival plus their insertion delay. A clock gate whose registers come late is
+fed by a buffered tap from an earlier net, and an early gate gets clock
+buffers ahead of it. At the end of the clock-tree stage each level is routed
+once, and the leaves that come early on routed wires are delayed; at the top,
+late groups first lose chain buffers and the partitions' clock pins get
+buffers that bring their registers to the top's median.
+
 Budgets
 -------
 
@@ -618,6 +631,63 @@ buffered wire and the 0.3 ns of skew between the levels, with margin. Inside,
 4.2 ns covers an input buffer, the wire to the port register and its setup.
 The minimum delays are zero, so that hold inside the partition is closed for
 a top flop right at the pin.
+
+Stage margins
+~~~~~~~~~~~~~
+
+Every stage times the wires at sign-off's corner figures, 1.12 times the
+kit's nominal capacitance at the slow corner and 0.88 times at the fast one,
+and repairs to the margins below. The flow's settings hold them.
+
+.. list-table:: Repair margins by stage
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Slew and capacitance
+   * - Placement
+     - none, judged with ideal clocks
+     - none
+     - the Liberty limits
+   * - Clock tree
+     - 0.1 ns
+     - 0.08 ns
+     - the Liberty limits
+   * - Global route
+     - 0.2 ns
+     - 0.08 ns, 0.15 ns at the top
+     - 40%
+   * - Routed top
+     - kept
+     - 0.05 ns
+     - kept
+
+Placement carries no margin, because the tree and its repair move slack both
+ways: the partition went from +1.212 ns at placement to +0.839 ns in
+sign-off (run P7), while the top went from -0.470 ns to met (run T7). A
+placement whose setup slack is above -0.5 ns goes on to the tree. From the
+repaired tree to global route the partition's setup moved by 0.007 ns, so
+0.1 ns covers it. From global route to sign-off the partition gained 0.10 ns
+and the top 0.19 ns on its worst path (run T6), so 0.2 ns is kept for the
+long wires that detailed routing adds. Hold moved the other way at the top:
++0.148 ns at global route became -0.152 ns after routing (run T7), because
+the long clock taps route differently from their estimates. The routed top
+therefore gets a last hold repair at sign-off's own extraction, with a
+0.05 ns margin, since there the flow and sign-off read the same figure.
+Slew and capacitance keep 40% at global route, since 20% left 20 pins over
+the limit after extraction (run P5).
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen from commit a2e20cd on. The last changes before the freeze
+came from the first full pass of both levels: the scan head and return
+registers at the west end, the timer's noted-event select, which ran 0.357 ns
+short at the top's global route, and the return registers' hold outside scan
+mode, which the four-state check called for. From the freeze on, an RTL change
+needs a reason from a report, a review or a failing test, named in its
+commit, and the die length under Floorplan stays as it is.
 
 Sizing
 ~~~~~~
