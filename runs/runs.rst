@@ -152,3 +152,25 @@ DRC are given from the stage where they are first measured.
      - 0
      - 525,800
      - Partition: wire capacitance by corner and leaves balanced on routed wires
+   * - T6
+     - ``rds_top``
+     - 1e4d7ec
+     - GDS, whole sign-off run (FAIL)
+     - +0.054 (sign-off -0.170)
+     - 0.000
+     - -0.223 (sign-off -0.125)
+     - 0
+     - 0 router, 105 deck (M4.d 25, NW.b1 80)
+     - 607,969
+     - Top: sign-off's corners in the flow, the timer path and a hold repair stage
+   * - T7
+     - ``rds_top``
+     - bf98d90, hold repair 24656f3
+     - GDS, whole sign-off run (OPEN)
+     - +0.344 (sign-off +0.074)
+     - 0.000
+     - +0.011 (sign-off +0.038)
+     - 0
+     - 0 router, 0 deck
+     - 628,018
+     - Top: sign-off's corners in the flow, the timer path and a hold repair stage

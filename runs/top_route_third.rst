@@ -84,6 +84,17 @@ detailed router stopped on the old wires' off-grid jogs at the banks' pins::
 It now routes every signal net again on its guides, which gave 0 markers and
 0 antenna violations.
 
+A whole sign-off run of the repaired database with ``--record`` took 66
+minutes, most of them in DRC, and ended::
+
+  SIGNOFF OPEN rds_top (not signed off): 29 passed; open: clocks; not applicable: frozen, rebuilt, faults, record
+
+Setup is +0.074 ns and hold +0.038 ns, the DRC deck finds no marker, LVS
+passes, and the static IR drop is 0.609% of VDD. The project's checks ran on
+the same databases: scan shift, four-state, partition area and flat timing
+pass, and clock skew and the RC fit fail with the figures in
+``signoff/pending``.
+
 What stays open
 ---------------
 

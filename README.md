@@ -10,36 +10,40 @@ as two levels: `rds_top` with four copies of the hardened partition
 
 ![Routed top level](runs/pictures/rds_top_routed.png)
 
-The picture is the routed top (run T4), with the four partitions as blocks,
+The picture is the routed top (run T7), with the four partitions as blocks,
 the receivers in the north band and the reorder banks in the south band.
 
 ## Targets and results
 
 Figures come from the runs named, on the commit given. Timing is at the slow
 corner (1.08 V, 125 C) with 5% derates, scan flops, clock gates and 0.25 ns
-of uncertainty. The design is not signed off: the partition's sign-off run
-ends SIGNOFF OPEN and the top's was not finished (see Status).
+of uncertainty, and hold is met at every corner. The RTL is frozen from
+commit a2e20cd, and the die length with it. The design is not signed off:
+the partition's whole sign-off run ends SIGNOFF PASS, and the top's ends
+SIGNOFF OPEN on one clock-slew item (see Status).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, partition | 133.6 MHz (7.485 ns) | setup WNS +0.331 ns after extraction (flow), -0.052 ns at one endpoint in sign-off | P5, 7d686d5 |
-| Core clock, top | 133.6 MHz (7.485 ns) | setup WNS -1.925 ns after extraction (flow), -2.055 ns in sign-off | T4, 1706b62 |
-| Hold, partition | no negative slack, slow and fast | -0.025 ns (flow), -0.023 ns on 13 scan hops in sign-off | P5, 7d686d5 |
-| Hold, top | no negative slack | -0.034 ns (flow) | T4, 1706b62 |
-| Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, 1706b62 |
-| Latency, first input word to first output word | 170 cycles | 162 cycles (`bench_latency_cycles`) | bench workload, 1706b62 |
-| Partition cells | 16,000 | 13,978 at synthesis, 22,559 routed | P5, 7d686d5 |
-| Top's own cells | 12,000 planned | 15,365 at synthesis, 26,735 routed | T4, 1706b62 |
-| Partition utilisation | 52% | 52.2% at floorplan, 58.9% routed | P5, 7d686d5 |
-| Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py` on the placed top, 1706b62 |
-| Die | 1,280 um high, 5:1 | 6,413.36 by 1,280 um (8,209,101 um2), trial length | P3, df4634e |
-| Skew | 0.6 ns (0.3 partition, 0.3 top) | partition 0.396 ns (P5, 7d686d5), top 2.49 ns (T4, 1706b62), flow, slow | P5, T4 |
-| Insertion delay | 5.1 ns | partition 1.986 ns (P5, 7d686d5), top 4.725 ns (T4, 1706b62), flow, slow | P5, T4 |
-| Static IR drop, partition | 1.5% | 0.123% (1.48 mV) in sign-off, at 16.1 mW | P5, 7d686d5 |
-| DRC and LVS, partition | no marker | 0 markers, LVS passes | P5, 7d686d5 |
-| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 50.4% | `scripts/rc_fit.py` on P4 |
-| Mutants | 26 of 30, 14 of 20 control | 28 of 30 (93.3%), 20 of 20 (100%) | signoff mutants, b987825 |
-| Coverage | 90% lines and branches | 99.0% lines, 98.3% branches | signoff coverage, b987825 |
+| Core clock, partition | 133.6 MHz (7.485 ns) | setup +0.839 ns in sign-off, met in both modes at every corner | P7, 1e4d7ec |
+| Core clock, top | 133.6 MHz (7.485 ns) | setup +0.074 ns in sign-off, met in both modes at every corner; +0.074 ns in flat timing | T7, bf98d90 and 24656f3 |
+| Hold, partition | no negative slack | +0.050 ns at the fast corner in sign-off | P7, 1e4d7ec |
+| Hold, top | no negative slack | +0.038 ns at the fast corner in sign-off; +0.038 ns in flat timing | T7, bf98d90 and 24656f3 |
+| Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, a2e20cd |
+| Latency, first input word to first output word | 170 cycles | 162 cycles (`bench_latency_cycles`) | bench workload, a2e20cd |
+| Partition cells | 16,000 | 13,978 at synthesis, 23,265 routed | P7, 1e4d7ec |
+| Top's own cells | 12,000 planned | 15,180 at synthesis, 28,170 routed | T7, bf98d90 and 24656f3 |
+| Partition utilisation | 52% | 52.19% at the floorplan, 60.55% routed | `scripts/partition_area.py` on P7 and T7 |
+| Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py` on T7 |
+| Die | 1,280 um high, 5:1 | 6,413.36 by 1,280 um (8,209,101 um2), fixed at RTL freeze | a2e20cd |
+| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | 1.024 ns slow, 0.673 ns fast; 0.305 ns inside a partition, 1.024 ns between the top's branches | `scripts/clock_skew.py` on T7 and P7 |
+| Insertion delay, flat | 5.1 ns | 5.388 ns slow, 2.572 ns fast | `scripts/clock_skew.py` on T7 and P7 |
+| Static IR drop | 1.5% partition, 1.0% top | partition 0.137%, top 0.609% (7.31 mV) | sign-off, P7 and T7 |
+| DRC and LVS | no marker | partition 0 markers, LVS passes; top 0 markers, LVS passes | sign-off, P7 and T7 |
+| Scan shift through every chain | every chain shifts | passes at both levels | `scripts/scan_shift.py` on T7 and P7 |
+| No control output unknown after reset | none | passes at both levels, synthesised and routed | `scripts/four_state.py` on T7 and P7 |
+| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 50.2% | `scripts/rc_fit.py` on P7 |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) | signoff mutants, a2e20cd |
+| Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | signoff coverage, a2e20cd |
 
 ## Building and testing
 
@@ -47,70 +51,93 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs the model's directed checks, `signoff run` with
 `--only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design,bench` on the partition, the partition's flow through
-placement with its constraint, macro, supply and floorplan checks, and
-`signoff run --early` on both levels, and the scan and floorplan checks.
-`make rds_part` and `make rds_top` carry
-each level to GDS, and `make signoff` rebuilds every level from a clean
-checkout and runs `signoff` and the project's own checks (`flow/checks.mk`).
-Stages rerun only when their inputs' content changes.
+placement with its constraint, macro, supply and floorplan checks, the flow
+checks' own tests, and `signoff run --early` on both levels. On a clean clone
+with an empty home it took 5.2 minutes at four threads (commit 42deb03).
+
+`make rds_part` and `make rds_top` carry each level to GDS, the top through a
+last hold repair on its routed database (`flow/eco.tcl`). `make signoff`
+rebuilds every level from a clean checkout, runs `signoff` on the partition and
+then on the top, and then the project's own design checks (`make checks`, in
+`flow/checks.mk`). `make test-checks` feeds each of those checks broken copies
+of real inputs and expects it to fail. Stages rerun when their inputs' content
+changes; `THREADS` (default 8) sets OpenROAD's threads, and a run repeats
+exactly only at the same count.
 
 Tools that the project needs: the `signoff` command (the project's sign-off,
 on the machine's PATH), Yosys with `read_slang`, OpenROAD and OpenSTA,
-Verilator, KLayout with its Python module, Python 3, GNU make, and the
-`ihp-sg13g2` kit in `$PDK_ROOT`. `python3 model/gen_cases.py` regenerates the
-test cases from the reference model.
+Verilator, Icarus Verilog, KLayout with its Python module, Python 3, GNU make,
+and the `ihp-sg13g2` kit in `$PDK_ROOT`. `python3 model/gen_cases.py`
+regenerates the test cases from the reference model.
 
 | Folder | Contents |
 |---|---|
 | `doc/` | Specification, interface specification, design review table |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | Self-checking top-level testbench (twelve runs) |
+| `tb/` | Self-checking top-level testbench (twelve runs), scan-shift and four-state benches |
 | `model/` | Reference model, case generator and the model's own checks |
 | `tests/cases/` | Test cases generated by the model |
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
-| `flow/` | Technology set-up, synthesis, floorplan, power grid, placement, scan, clock tree, routing and views |
-| `scripts/` | The project's own checks |
-| `signoff/` | Sign-off configuration of each level, with the locked limits |
-| `runs/` | The table of runs, one record for each run that decided something, pictures |
+| `flow/` | Technology set-up, synthesis, floorplan, power grid, placement, scan, clock tree, routing, hold repair and views |
+| `scripts/` | The project's own checks and their tests |
+| `signoff/` | Sign-off configuration of each level, with the locked limits, and the pending list |
+| `runs/` | The table of runs, one record for each run that decided something, pictures, recorded sign-off figures |
 
 ## Status
 
+Figures and verdicts below come from commit 24656f3 and the runs named; the
+partition's database is that of run P7, which the build at bf98d90 rebuilt
+with the same DEF.
+
 Closed:
 - Specification, interface specification and design review table, with every
-  review case covered by a named testbench run.
-- Reference model and ten generated cases. All twelve testbench runs pass on
-  the RTL of both levels. Coverage and mutants pass, and gate-level
-  simulation of the partition passes on the synthesised and routed netlists.
-- Constraints for both modes at both levels, and both levels placed on the
-  designed floorplan within 5% of the period (partition +1.129 ns, top
-  -0.242 ns, runs P3 and T3).
-- A first full pass of both levels to GDS (runs P4, P5 and T4), with stitched
-  scan chains, clock trees, routing, the partition's views and a whole
-  sign-off run of the partition. The project's own checks exist for scan
-  shift, unknown outputs after reset, flat skew and insertion, flat timing,
-  partition area and the wire RC fit.
+  review case covered by a named testbench run. Reference model and ten
+  generated cases, twelve testbench runs passing on the RTL of both levels,
+  coverage and mutants in CI.
+- RTL freeze at a2e20cd (see the specification, Budgets, RTL freeze), with
+  the die fixed at 6,413.36 by 1,280 um, 8,209,101 um2.
+- The partition signs off: a whole `signoff run` of its routed database ends
+  SIGNOFF PASS (29 checks), and `runs/signoff.csv` holds its recorded
+  figures.
+- The top is routed to GDS with stitched scan (eight core chains through the
+  four partitions and one ring chain), the planned trunk and branches, a last
+  hold repair on the routed database, and the partition's views written one
+  corner a session. Its whole `signoff run` (run T7, 66 minutes, most of
+  them in DRC) ends SIGNOFF OPEN: 29 checks pass and only `clocks` is open
+  (below), and `runs/signoff.csv` holds its recorded figures.
+- Every setup and hold check of both levels passes in sign-off, and flat
+  timing across the hierarchy passes in both modes at the slow and fast
+  corners.
+- The project's own checks ran on the final result: scan shift through every
+  chain and the four-state check pass at both levels, partition area and
+  channels pass, and each check has a test that feeds it broken inputs
+  (`make test-checks`).
+- The wire RC table fitted from the partition's extraction is read by every
+  stage, with sign-off's corner scaling, and the stage margins are derived in
+  the specification (Budgets, Stage margins) and set in the flow.
+- `make signoff` rebuilds every level and runs `signoff` on the partition,
+  then on the top, then the project's checks. Its commands were run one by
+  one on this database; the target itself has not run whole in one go.
 
-Open, each with its figure in `signoff/pending` or the table above:
-- The partition's sign-off (run P5): setup -0.052 ns at one clock-gate
-  enable, hold -0.023 ns on 13 scan hops that the leaf balancing delays after
-  hold repair, 20 long nets over the slew limit (worst 2.088 ns) and one over
-  the capacitance limit, and skew 0.396 ns over the 0.3 ns share. DRC and LVS
-  pass. A whole `signoff run` of this database against the pending list ends
-  SIGNOFF OPEN (26 checks pass; slack, electrical and record are open), and
-  `runs/signoff.csv` has no recorded row yet.
-- The top's clock tree: 2.49 ns of skew against the 0.3 ns share between its
-  branches, gated trees not balanced, and setup at -1.925 ns. Its sign-off run
-  was stopped in the DRC check.
-- The top's `rtl` check finds 594 registers and `tx1_data[64]` whose next
-  state differs from the RTL while `equiv` passes, so the synthesised top
-  must be compared with the RTL.
-- The bridge's crossings have no `[[crossing]]` entries yet.
-- In the func mode the paths from partition 3 to `scan_out` miss the 3.8 ns
-  output budget by up to 1.2 ns over the 6 mm return to the west edge.
-- The placement estimate of wire capacitance is within 10% of extraction on
-  50.4% of nets over 200 um, against 90%. The fitted per-layer RC exists in
-  `flow/layer_rc.tcl` but the flow does not read it yet.
-- RTL freeze is not declared, so the die length is still a trial.
+Open, the first three with their figures in `signoff/pending`:
+- The skew over both levels is 1.024 ns at the slow corner against 0.6 ns,
+  and the insertion delay 5.388 ns against 5.1 ns (`clock_skew`). The
+  partition is 0.305 ns against its 0.3 ns share; the top's branches spread
+  1.024 ns, because its region chains and the taps of late clock gates come
+  out late on routed wires.
+- The report registers' gated tree has a leaf that drives registers 2.2 mm
+  apart, 403.8 ps of clock slew against 150 ps at the typical corner
+  (`clocks`).
+- The pre-route capacitance estimate is within 10% of extraction on 50.2% of
+  the long nets against 90% (`rc_fit`). Three estimates were tried: a median
+  scale (50.4%), a least-squares Steiner figure (50.2%) and the global-route
+  estimate (53.5%); coupling is about half of a long net's capacitance and
+  varies with its neighbours, which no length-based estimate predicts.
+- Run T7's hold repair, final stage, GDS and picture ran by hand with the
+  Makefile's commands, after a make run had been stopped, and their stage
+  keys were written afterwards from the same inputs. A stopped run had also
+  regenerated the kit's cell lists with unchanged content, which re-ran the
+  partition's early stages; they reproduced the partition's DEF exactly.
 - Two mutants survive: `new_valid` of a sort chain and `lnk_valid` of a
   receiver without their reset. Each reloads from reset registers in the
   clock edges that the reset synchronisers guarantee, so no test within the
@@ -119,8 +146,7 @@ Open, each with its figure in `signoff/pending` or the table above:
   reached at the specified ring clock, because the next access arrives after
   the window start that carries the apply out. The testbench tries it and
   accepts either answer.
-- The top's own logic is 15,365 cells against the 12,000 planned, because of
-  the 96 error counters and the two stages on the lock path.
-- `rds_top:equiv:macros` is a `tool:` row: `[[inserted]]` takes only ports,
-  so the partition scan inputs that the top's scan segment drives are compared
-  in the func mode. `scripts/check_scan.py` traces the chains instead.
+- The top's own logic is 15,180 cells at synthesis against the 12,000
+  planned, because of the 96 error counters, the two stages on the lock path
+  and the keeping of every register apart.
+- No locked limit was found to misstate the requirements.
