@@ -24,3 +24,7 @@ uncertainty_ns = [0.05, 0.25]
 [routing]
 top_layer = "Metal5"
 top_supply_layer = "TopMetal1"
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 1,515.84 by 900 um at 52% utilization
+max = 1364256

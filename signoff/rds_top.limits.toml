@@ -68,3 +68,7 @@ max = 60
 [[goal]]
 figure = "bench_latency_cycles"   # FIGURE latency_cycles: first input word to first output word
 max = 170
+
+[[goal]]
+figure = "die_area_um2"           # outline fixed at RTL freeze: 6,413.36 by 1,280 um, never grows
+max = 8209101
