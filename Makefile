@@ -195,9 +195,15 @@ $(PART_EARLY_FILES) &: build/rds_part/early_views.key
 	done
 views: $(PART_VIEW_FILES)
 
+# The top's clock structure as the tree stage left it
+build/rds_top/5_cts_clock.txt: build/rds_top/5_cts.odb
+build/rds_top/clock_picture.key: build/rds_top/5_cts_clock.txt flow/clock_picture.py
+build/rds_top/rds_top_clock.png: build/rds_top/clock_picture.key
+	$(PYTHON_EXE) flow/clock_picture.py build/rds_top/5_cts_clock.txt $@
+
 # levels
 rds_part: build/rds_part/final.gds views build/rds_part/rds_part_routed.png
-rds_top: build/rds_top/final.gds build/rds_top/rds_top_routed.png
+rds_top: build/rds_top/final.gds build/rds_top/rds_top_routed.png build/rds_top/rds_top_clock.png
 
 # single stages, such as make place-rds_part
 define stage_alias
@@ -232,7 +238,8 @@ PROJECT_CHECKS := $(if $(wildcard flow/checks.mk),checks)
 # levels check reads its verdict, then the project's design checks on what
 # sign-off extracted. All go ahead, and the target fails if any does.
 signoff: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_top/final.gds \
-  build/rds_part/rds_part_routed.png build/rds_top/rds_top_routed.png check-floorplan check-scan
+  build/rds_part/rds_part_routed.png build/rds_top/rds_top_routed.png build/rds_top/rds_top_clock.png \
+  check-floorplan check-scan
 	status=0; \
 	$(SIGNOFF) run signoff/rds_part.toml --out build/signoff/rds_part || status=1; \
 	$(SIGNOFF) run signoff/rds_top.toml --out build/signoff/rds_top || status=1; \

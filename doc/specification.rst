@@ -567,27 +567,69 @@ only on TopMetal1 between its straps.
 Clock distribution
 ------------------
 
-``core_clk`` enters on the west edge and runs as a buffered trunk in the north
-band to the die centre. It then splits twice, with equal lengths, to the four
-partitions' clock pins. A branch runs down the centre channel to the south
-band. Each group of three receivers is clocked from the end of its
-partition's branch through a delay of buffers (drive 4 and up) that matches
-the partition's characterised internal insertion delay. The west end and the
-south band are clocked the same way from their own branches. Over all
-registers of both levels the skew target is 0.6 ns, shared as 0.3 ns inside a
-partition and 0.3 ns between the top's branches. The insertion delay target is
-5.1 ns. Port budgets count from the mean clock arrival at the port registers,
-so they do not limit the insertion delay.
+``core_clk`` enters on the west edge at the north corner. A trunk of clock
+buffers (drive 16, one every 1,000 um) runs east in the north band at
+y = 1,225 um to the partition array's centre and splits twice, with equal
+lengths, to the four partitions' clock pins at their north centres. Every
+buffer of the trunk is placed by the flow at a computed point, so each wire is
+a short straight run between two buffers, and the trunk's nets are routed with
+double width and spacing. A branch runs down the centre channel to the south
+band and then east and west along the band, and another runs from the clock
+pin down the west end.
 
-The top's registers hang on regions, one above each partition, four in the
-south band and one at the west end, each with a tree of its own behind a
-chain of clock buffers that brings its registers to the partitions' pin
-arrival plus their insertion delay. A clock gate whose registers come late is
-fed by a buffered tap from an earlier net, and an early gate gets clock
-buffers ahead of it. At the end of the clock-tree stage each level is routed
-once, and the leaves that come early on routed wires are delayed; at the top,
-late groups first lose chain buffers and the partitions' clock pins get
-buffers that bring their registers to the top's median.
+The top's registers hang on roots, one for each region: the north band above
+each partition, the east end, each occupied quarter of the south band and the
+west end. A root stands at the end of its region's branch, at the
+partition's branch end for the north regions. Below the root buffer there are
+two buffers beside it, one for the region's free-running registers and one for
+its clock gates' inputs, and the tree builder makes a tree below each, and
+below each gate, with at most eight sinks a leaf within 60 um. A clock gate
+stands at the centre of its own registers. A gate whose registers lie in more
+than one region is cloned in each of them, with the same enables, so no gated
+tree crosses a region's bounds.
+
+The delay that brings a region to the partitions' registers is made of
+buffers of drive 4 placed together at the root, not of wire. A chain common to
+the region stands ahead of the root buffer, and a shorter one ahead of the
+free-running buffer and ahead of each gate, so each group of registers is set
+on its own. The groups are balanced only there, in two passes at the
+placement estimate and then on routed wires: the clock-tree stage routes
+globally, measures each group's mean arrival at the slow corner, sets the
+chains and routes the changed nets again, for at most three passes or until
+every group is within 0.05 ns of the target. The target is the partitions'
+register arrival, which is the arrival at their clock pins plus their
+characterised insertion delay. The banks are clocked 0.6 ns ahead of the
+registers.
+
+.. list-table:: Clock delay budget at the slow corner
+   :header-rows: 1
+
+   * - Item
+     - Budget
+     - Basis
+   * - Trunk to the partitions' pins
+     - 2.5 ns
+     - 5.5 mm of trunk in six to seven stages
+   * - Insertion inside a partition
+     - 2.3 ns mean, 0.3 ns skew
+     - the partition's characterised figure (2.295 ns, run P7)
+   * - Top's groups
+     - the partitions' mean, 0.3 ns skew
+     - chains at the roots, gap within 0.05 ns
+   * - Latest register
+     - 5.1 ns
+     - 2.5 + 2.3 + 0.3, the top's share above the partitions' mean
+
+Over all registers of both levels the skew target is 0.6 ns, shared as 0.3 ns
+inside a partition and 0.3 ns between the top's branches. The latter counts
+every top register and each partition's mean arrival. The insertion delay
+target is 5.1 ns, and it is met by the budget above, not by leaving groups
+unbalanced. Port budgets count from the mean clock arrival at the port
+registers, so they do not limit the insertion delay.
+
+The clock-tree stage writes the latency of every group at its root from
+global route (``5_cts_roots.rpt``) and the clock's structure, which
+``flow/clock_picture.py`` draws.
 
 Budgets
 -------

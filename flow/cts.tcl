@@ -26,9 +26,12 @@ estimate_parasitics -placement
 repair_design
 estimate_parasitics -placement
 # Delay the leaves that reach their registers early, ahead of timing repair,
-# so that hold is repaired against the balanced tree.
-foreach port $clock_ports {
-  balance_clock_leaves $port $clock_leaf_margin -placement
+# so that hold is repaired against the balanced tree. The top has balanced
+# its group roots already.
+if {[info procs balance_clock_roots] eq ""} {
+  foreach port $clock_ports {
+    balance_clock_leaves $port $clock_leaf_margin -placement
+  }
 }
 estimate_parasitics -placement
 set tree [clock_figures]
@@ -48,21 +51,22 @@ unset_dont_use $kit_hold
 repair_timing -hold -hold_margin $hold_margin -repair_tns 100
 set_dont_use $kit_hold
 
-# Route once to read the clock on routed wires, and delay the leaves that
-# come early. A round of the resizer after clock buffers that odb adds under
-# global-routing parasitics stops with EST-0104, so timing is repaired on
-# these buffers in the global-route stage, a session of its own.
+# Route once to read the clock on routed wires. The top balances its group
+# roots there, and a partition delays the leaves that come early. A round of
+# the resizer after clock buffers that odb adds under global-routing
+# parasitics stops with EST-0104, so timing is repaired on these buffers in
+# the global-route stage, a session of its own.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -congestion_iterations 50 -allow_congestion
 estimate_parasitics -global_routing
-if {[info procs trim_late_groups] ne ""} {
-  trim_late_groups core_clk $region_nets $clock_leaf_margin
-  estimate_parasitics -global_routing
-}
-foreach port $clock_ports {
-  balance_routed_leaves $port $clock_leaf_margin
+if {[info procs balance_routed_roots] ne ""} {
+  balance_routed_roots core_clk $clock_root_margin $clock_root_passes
+} else {
+  foreach port $clock_ports {
+    balance_routed_leaves $port $clock_leaf_margin
+  }
 }
 
 # legalise

@@ -51,10 +51,11 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Count the nets whose pins changed or moved, then route every signal net
-# again on its guides: the detailed router stops on the old wires' off-grid
-# jogs at the banks' pins (DRT-1010) when it reads them back.
-set touched 0
+# Take up the wires of the nets whose pins changed or moved, and of the
+# nets on the banks' pins. The banks' pins lie off the routing grid, and the
+# router's wrong-way jog to a pin, written with an extension, stops it with
+# DRT-1010 when it reads the wire back.
+set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
@@ -65,12 +66,23 @@ foreach net [$block getNets] {
       set moved 1
     }
   }
-  incr touched $moved
+  if {$moved} {
+    lappend touched $net
+  }
 }
-puts "eco: $touched nets changed or moved"
+set banked {}
+foreach name [instances_of $bank_master] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched && $net ni $banked} {
+      lappend banked $net
+    }
+  }
+}
+puts "eco: [llength $touched] nets changed or moved, [llength $banked] more on the banks' pins"
 global_route -end_incremental
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+foreach net [concat $touched $banked] {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }

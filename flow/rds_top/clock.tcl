@@ -41,185 +41,334 @@ proc mean_latency {latency iterms} {
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 }
 
-# Bring every group of the top's registers to one target arrival at the slow
-# corner. Each region's ungated registers get clock buffers ahead of the
-# region's buffer. A gate whose registers come late is fed instead by a
-# buffered tap from the free-running net whose arrival, with the tap's
-# buffers, best meets its need, and an early gate gets clock buffers ahead of
-# it. The tree builder balances neither a region against the target nor gated
-# trees against free ones when trees are built by region: in run T4 the gated
-# registers of the south band spread from 4.59 to 5.63 ns, and hanging late
-# gates directly on nearby leaf nets loaded those leaves until they were late
-# themselves. Taps come only from nets that drive clock buffers alone, off the
-# trunk. The first pass of a region adds whole buffers for 80% of its gap,
-# since the buffers came out slower than counted and overshot the west end by
-# 0.15 ns, and the second pass tops up the rest.
-proc balance_clock_groups {port region_nets target margin} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::clock_tree_buffer]
-  foreach pass {1 2} {
-    estimate_parasitics -placement
-    set latency [register_latencies $port]
-    foreach name $region_nets {
-      set net [$block findNet $name]
-      set mean [mean_latency $latency [ungated_registers $net]]
-      if {$mean eq ""} {
-        continue
-      }
-      set share [expr {$pass == 1 ? 0.8 : 1.0}]
-      set count [expr {max(0, int(floor($share * ($target - $mean) / $::clock_buffer_delay)))}]
-      set buffer [[net_driver $net] getInst]
-      for {set step 0} {$step < $count} {incr step} {
-        clock_buffer_before $buffer $master [centre $buffer]
-      }
-      puts [format "clock: pass %d, region %s at %.3f ns against %.3f ns, %d delay buffers" $pass $name $mean \
-        $target $count]
-    }
+# Region of a point: the west end, one of the four north regions above the
+# partitions, the east end, or a quarter of the south band.
+proc clock_region {x y} {
+  if {$x < $::west_end} {
+    return west
   }
-
-  # Tap late gates from earlier nets, aiming a margin early.
-  estimate_parasitics -placement
-  set latency [register_latencies $port]
-  set sources {}
-  set loads [dict create]
-  foreach source [free_clock_buffers $port] {
-    set net [[$source findITerm X] getNet]
-    set sinks [lmap iterm [$net getITerms] {
-      expr {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::kit_clock_buffers ? $iterm : [continue]}
-    }]
-    if {[llength $sinks] || [string match clkbuf_trunk_* [$source getName]]} {
-      continue
+  if {$y >= $::part_band_top} {
+    foreach index {0 1 2 3} {
+      if {$x < [lindex $::clock_region_bounds [expr {$index + 1}]]} {
+        return north_$index
+      }
     }
-    dict set loads $source [expr {[llength [$net getITerms]] - 1}]
-    lappend sources [list $source [get_property [get_pins "[$source getName]/X"] arrival_max_rise] {*}[centre $source]]
+    return north_3
   }
-  set tapped 0
-  foreach gate [$block getInsts] {
-    if {[$gate findITerm GCLK] eq "NULL"} {
-      continue
-    }
-    set mean [mean_latency $latency [gated_registers $gate]]
-    if {$mean eq "" || $mean <= $target + $margin} {
-      continue
-    }
-    set input [$gate findITerm CLK]
-    set now [get_property [get_pins "[$gate getName]/CLK"] arrival_max_rise]
-    set goal [expr {$now - ($mean - $target) - $margin}]
-    lassign [centre $gate] x y
-    set best ""
-    foreach entry $sources {
-      lassign $entry source arrival sx sy
-      if {[dict get $loads $source] >= $::clock_fanout} {
-        continue
-      }
-      set distance [expr {abs($sx - $x) + abs($sy - $y)}]
-      set stages [expr {int(floor($distance / $::clock_tap_step)) + 1}]
-      set reach [expr {$arrival + $stages * ($::clock_buffer_delay + $::clock_wire_delay * $distance / $stages)}]
-      if {$reach > $goal + $margin} {
-        continue
-      }
-      set score [expr {abs($reach - $goal)}]
-      if {$best eq "" || $score < [lindex $best 0]} {
-        set best [list $score $source $sx $sy]
-      }
-    }
-    if {$best eq ""} {
-      continue
-    }
-    lassign $best score source sx sy
-    set end [trunk_run [[$source findITerm X] getNet] $master [list [list $sx $sy] [list $x $y]] \
-      $::clock_tap_step tap]
-    $input disconnect
-    $input connect $end
-    dict incr loads $source
-    incr tapped
+  if {$y >= $::part_band_bottom} {
+    return east
   }
-  puts "clock: $tapped late gates tapped from earlier nets"
-
-  # Delay early gates, twice.
-  foreach pass {1 2} {
-    estimate_parasitics -placement
-    set latency [register_latencies $port]
-    set early 0
-    set added 0
-    foreach gate [$block getInsts] {
-      if {[$gate findITerm GCLK] eq "NULL"} {
-        continue
-      }
-      set mean [mean_latency $latency [gated_registers $gate]]
-      if {$mean eq "" || $mean >= $target - $margin} {
-        continue
-      }
-      set count [expr {int(floor(($target - $mean) / $::clock_buffer_delay))}]
-      for {set step 0} {$step < $count} {incr step} {
-        clock_buffer_before $gate $master [centre $gate]
-      }
-      incr added $count
-      incr early
-    }
-    puts "clock: pass $pass, $early early gates delayed by $added buffers"
-  }
-  estimate_parasitics -placement
+  return south_[expr {min(3, int($x / ($::die_width / 4.0)))}]
 }
 
-# Take clock buffers of the balancing chains out ahead of each region or
-# clock gate whose registers come late on routed wires against the median
-# register, one for each buffer delay of lateness. Chain buffers stand
-# stacked beside one another, so bypassing one leaves no long wire. In run
-# T6 the west end's chain of 38 buffers came out 0.35 ns late at global
-# route, and the ring bridge's gated registers 0.43 ns late.
-proc trim_late_groups {port region_nets margin} {
+# Give each clock gate whose registers lie in more than one region a clone in
+# every other region, with the same enables, and move each gate to the
+# centre of its own registers. The report registers' gate drove registers
+# 2.2 mm apart, whose leaf then missed the clock slew limit.
+proc clone_gates_by_region {port} {
   set block [ord::get_db_block]
-  set latency [register_latencies $port]
-  set times [lsort -real [dict values $latency]]
-  set median [lindex $times [expr {[llength $times] / 2}]]
-  set groups {}
-  foreach name $region_nets {
-    set buffer [[net_driver [$block findNet $name]] getInst]
-    lappend groups [$buffer findITerm A] [ungated_registers [$block findNet $name]]
-  }
-  foreach gate [$block getInsts] {
-    if {[$gate findITerm GCLK] ne "NULL"} {
-      lappend groups [$gate findITerm CLK] [gated_registers $gate]
-    }
-  }
-  set trimmed 0
-  set removed 0
-  foreach {input registers} $groups {
-    set mean [mean_latency $latency $registers]
-    if {$mean eq "" || $mean <= $median + $margin} {
+  set root [[$block findBTerm $port] getNet]
+  set cloned 0
+  foreach iterm [$root getITerms] {
+    set gate [$iterm getInst]
+    if {[$gate findITerm GCLK] eq "NULL" || [$iterm getMTerm] ne [[$gate getMaster] findMTerm CLK]} {
       continue
     }
-    set count [expr {int(round(($mean - $median) / $::clock_buffer_delay))}]
-    set taken 0
-    while {$taken < $count} {
-      set net [$input getNet]
-      set driver [net_driver $net]
-      if {$driver eq "" || ![string match clkbuf_balance_* [[$driver getInst] getName]]
-          || [llength [$net getITerms]] != 2} {
-        break
+    set output [[$gate findITerm GCLK] getNet]
+    set members [dict create]
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} {
+        dict lappend members [clock_region {*}[centre [$load getInst]]] $load
       }
-      set chain [$driver getInst]
-      set upstream [[$chain findITerm A] getNet]
-      $input disconnect
-      $input connect $upstream
-      odb::dbInst_destroy $chain
-      odb::dbNet_destroy $net
-      incr taken
     }
-    if {$taken} {
-      incr trimmed
-      incr removed $taken
+    set regions [lsort -command {apply {{a b} {upvar members members
+      expr {[llength [dict get $members $b]] - [llength [dict get $members $a]]}}}} [dict keys $members]]
+    foreach region $regions {
+      set loads [dict get $members $region]
+      if {$region eq [lindex $regions 0]} {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
+        set net [odb::dbNet_create $block "[$output getName]_$region"]
+        $net setSigType CLOCK
+        foreach pin {GATE SCE CLK} {
+          [$target findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        [$target findITerm GCLK] connect $net
+        foreach load $loads {
+          $load disconnect
+          $load connect $net
+        }
+        incr cloned
+      }
+      set x [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [centre [$load getInst]] 0}]] / [llength $loads]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [centre [$load getInst]] 1}]] / [llength $loads]}]
+      $target setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+      $target setPlacementStatus PLACED
     }
   }
-  puts [format "clock: %s median %.3f ns on routed wires, %d late groups lost %d chain buffers" $port $median \
-    $trimmed $removed]
+  puts "clock: $cloned clock gates cloned by region"
+}
+
+# A clock buffer placed at a point, driving a new net, from a net.
+proc clock_root_buffer {name from master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master clkbuf_$name]
+  set output [odb::dbNet_create $block clk_$name]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $from
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $buffer setPlacementStatus PLACED
+  return $output
+}
+
+# Root of each region: a root buffer at the region's root point, fed from its
+# branch, and below it one buffer for the free-running registers and one for
+# the clock gates' inputs, both beside the root. Groups are noted in
+# ::clock_groups as region, then pairs of the pin where the group's delay is
+# set and the instance whose registers it clocks.
+proc hang_clock_roots {port roots} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_tree_buffer]
+  set root [[$block findBTerm $port] getNet]
+  set members [dict create]
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ni $::kit_clock_buffers} {
+      dict lappend members [clock_region {*}[centre [$iterm getInst]]] $iterm
+    }
+  }
+  set ::clock_groups [dict create]
+  set nets {}
+  foreach {region point feed} $roots {
+    if {![dict exists $members $region]} {
+      continue
+    }
+    lassign $point x y
+    set common [clock_root_buffer root_$region $feed $master $x $y]
+    set gates [lmap iterm [dict get $members $region] {expr {[[$iterm getInst] findITerm GCLK] ne "NULL" ? $iterm : [continue]}}]
+    set free [lmap iterm [dict get $members $region] {expr {$iterm in $gates ? [continue] : $iterm}}]
+    set groups [list [[$block findInst clkbuf_root_$region] findITerm A] common]
+    if {[llength $free]} {
+      set net [clock_root_buffer region_$region $common $master [expr {$x + 5.0}] $y]
+      foreach iterm $free {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      lappend nets [$net getName]
+      lappend groups [[$block findInst clkbuf_region_$region] findITerm A] clkbuf_region_$region
+    }
+    if {[llength $gates]} {
+      set net [clock_root_buffer gates_$region $common $master [expr {$x - 5.0}] $y]
+      foreach iterm $gates {
+        $iterm disconnect
+        $iterm connect $net
+        lappend groups $iterm [[$iterm getInst] getName]
+      }
+      lappend nets [$net getName]
+    }
+    dict set ::clock_groups $region $groups
+    puts [format "clock: region %s: %d free sinks, %d gates, root at %.0f %.0f" $region [llength $free] \
+      [llength $gates] $x $y]
+  }
+  foreach {region iterms} $members {
+    if {![dict exists $::clock_groups $region]} {
+      error "clock: [llength $iterms] sinks of $port in region $region without a root"
+    }
+  }
+  return $nets
+}
+
+# Registers that a group clocks: below a free-running region buffer or a
+# clock gate.
+proc group_registers {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    return [gated_registers $inst]
+  }
+  return [ungated_registers [[$inst findITerm X] getNet]]
+}
+
+# Delay buffers ahead of a pin, or bypass the chain buffers already there
+# when the count is negative. Chain buffers stand beside the pin's cell.
+proc set_group_delay {input count location} {
+  set master [[ord::get_db] findMaster $::clock_delay_buffer]
+  set changed 0
+  for {set step 0} {$step < $count} {incr step} {
+    clock_buffer_on $input $master $location
+    incr changed
+  }
+  for {set step 0} {$step < -$count} {incr step} {
+    set net [$input getNet]
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clkbuf_balance_* [[$driver getInst] getName]]
+        || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set chain [$driver getInst]
+    set upstream [[$chain findITerm A] getNet]
+    $input disconnect
+    $input connect $upstream
+    odb::dbInst_destroy $chain
+    odb::dbNet_destroy $net
+    incr changed -1
+  }
+  return $changed
+}
+
+# Bring every group of the top's registers to a target arrival at the slow
+# corner, by delay buffers at the group's root only: a chain common to the
+# region at its root, then one ahead of the free-running registers' buffer
+# and one ahead of each clock gate. A share below one takes part of the gap,
+# since buffers come out slower in a chain than alone.
+proc balance_clock_roots {port target share {removal 0}} {
+  set block [ord::get_db_block]
+  set latency [register_latencies $port]
+  set added 0
+  set worst 0.0
+  dict for {region groups} $::clock_groups {
+    set needs {}
+    foreach {input name} [lrange $groups 2 end] {
+      set mean [mean_latency $latency [group_registers $name]]
+      if {$mean ne ""} {
+        lappend needs $input [expr {$target - $mean}]
+      }
+    }
+    if {![llength $needs]} {
+      continue
+    }
+    set least [tcl::mathfunc::min {*}[dict values $needs]]
+    set common [expr {int(floor($share * $least / $::clock_delay_buffer_delay))}]
+    if {!$removal} {
+      set common [expr {max(0, $common)}]
+    }
+    set root [lindex $groups 0]
+    incr added [set_group_delay $root $common [centre [$root getInst]]]
+    foreach {input need} $needs {
+      set count [expr {int(round($share * ($need - $common * $::clock_delay_buffer_delay) / $::clock_delay_buffer_delay))}]
+      if {!$removal} {
+        set count [expr {max(0, $count)}]
+      }
+      incr added [set_group_delay $input $count [centre [$input getInst]]]
+      set worst [expr {max($worst, abs($need))}]
+    }
+    puts [format "clock: region %s groups need %s ns, common %d buffers" $region \
+      [join [lmap {input need} $needs {format %.3f $need}] " "] $common]
+  }
+  puts [format "clock: %s roots balanced to %.3f ns, largest gap %.3f ns, %d buffers" $port $target $worst $added]
+  return $worst
+}
+
+# Arrival that the top's registers aim at: the partitions' registers, from
+# the arrival at their clock pins and their characterised insertion delay.
+proc partition_register_arrival {port} {
+  set parts [instances_of [lindex $::hardened 0]]
+  set arrivals [lmap name $parts {get_property [get_pins $name/$port] arrival_max_rise}]
+  set pin [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set inside [part_insertion $::env(BLOCK_VIEWS)/[lindex $::hardened 0]_slow.clock]
+  puts [format "clock: partitions' pins at %.3f ns, %.3f ns inside" $pin $inside]
+  return [expr {$pin + $inside}]
+}
+
+# Balance the roots on routed wires: route globally, measure, set the roots'
+# delays, and route the changed nets again, until the largest gap is within
+# the margin.
+proc balance_routed_roots {port margin passes} {
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    estimate_parasitics -global_routing
+    set target [partition_register_arrival $port]
+    global_route -start_incremental
+    set worst [balance_clock_roots $port $target 1.0 1]
+    detailed_placement
+    global_route -end_incremental
+    puts [format "clock: routed pass %d, largest gap %.3f ns" $pass $worst]
+    if {$worst <= $margin} {
+      break
+    }
+  }
+  estimate_parasitics -global_routing
+  write_root_table $port [partition_register_arrival $port] $::out/5_cts_roots.rpt
+  write_clock_structure $port $::out/5_cts_clock.txt
+}
+
+# Write the latency of every group at its root, as measured now, against
+# the target arrival.
+proc write_root_table {port target file} {
+  set latency [register_latencies $port]
+  set stream [open $file w]
+  puts $stream [format "target_ns %.3f" $target]
+  puts $stream [format "%-10s %-48s %9s %8s %8s %8s %8s" region group registers mean_ns min_ns max_ns gap_ns]
+  dict for {region groups} $::clock_groups {
+    foreach {input name} [lrange $groups 2 end] {
+      set times [lmap iterm [group_registers $name] {
+        expr {[dict exists $latency $iterm] ? [dict get $latency $iterm] : [continue]}}]
+      if {![llength $times]} {
+        continue
+      }
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      puts $stream [format "%-10s %-48s %9d %8.3f %8.3f %8.3f %8.3f" $region $name [llength $times] $mean \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {$mean - $target}]]
+    }
+  }
+  close $stream
+}
+
+# Write the clock network's buffers and wires as straight lines from each
+# driver to its loads, by kind, for the clock picture.
+proc write_clock_structure {port file} {
+  set block [ord::get_db_block]
+  set stream [open $file w]
+  set box [$block getDieArea]
+  puts $stream [format "die %.2f %.2f %.2f %.2f" [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+    [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      puts $stream [format "block %.2f %.2f %.2f %.2f" [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}] \
+        [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]]
+    }
+  }
+  set nets [list [[$block findBTerm $port] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      set pin [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+      set from [list [expr {[$pin xMin] / 1000.0}] [expr {[$pin yMin] / 1000.0}]]
+      set kind trunk
+    } else {
+      set from [centre [$driver getInst]]
+      regexp {^clkbuf_([a-z]+)} [[$driver getInst] getName] -> kind
+      if {![info exists kind] || $kind ni {trunk root region gates balance}} {
+        set kind tree
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set to [centre $inst]
+      if {[[$inst getMaster] isBlock]} {
+        set box [$iterm getBBox]
+        set to [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+      }
+      puts $stream [format "wire %s %.2f %.2f %.2f %.2f" $kind {*}$from {*}$to]
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"
+            && [[$inst getMaster] getName] in $::kit_clock} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+    unset -nocomplain kind
+  }
+  close $stream
 }
 
 # Estimate the clock at Metal3's figures, where its long nets route, since
 # the fitted Steiner figure (1.18 ohm a micron) holds for short leaf nets
-# with many vias. With it the leaves' spread at global route fell from
-# 1.32 ns to 0.63 ns in a trial of run T5's placement.
+# with many vias.
 foreach corner {slow fast} {
   set_wire_rc -clock -corner $corner -layer Metal3
 }
@@ -251,6 +400,13 @@ foreach name $parts {
   set box [[[$block findInst $name] findITerm core_clk] getBBox]
   lappend pins [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {[$box yMax] / 1000.0 + 5.0}]]
 }
+# regions' bounds halfway between the partitions' pins
+set clock_region_bounds [list $west_end]
+foreach index {0 1 2} {
+  lappend clock_region_bounds [expr {([lindex $pins $index 0] + [lindex $pins [expr {$index + 1}] 0]) / 2.0}]
+}
+lappend clock_region_bounds $die_width
+
 set left [expr {([lindex $pins 0 0] + [lindex $pins 1 0]) / 2.0}]
 set right [expr {([lindex $pins 2 0] + [lindex $pins 3 0]) / 2.0}]
 set centre [expr {($left + $right) / 2.0}]
@@ -269,34 +425,59 @@ foreach half [list $left $right] pair {{0 1} {2 3}} {
   }
 }
 
-# A branch down the centre channel to the south band.
-set south [trunk_run $split $master [list [list $centre $clock_trunk_y] [list $centre [expr {$part_band_bottom / 2.0}]]] \
+# The south band's branch: down the centre channel, then east and west along
+# the band to each quarter's root.
+set south [trunk_run $split $master [list [list $centre $clock_trunk_y] [list $centre $clock_south_y]] \
   $clock_trunk_step]
+set occupied {}
+foreach iterm [$port_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend occupied [clock_region {*}[centre [$iterm getInst]]]
+  }
+}
+set south_roots {}
+foreach index {0 1 2 3} {
+  if {"south_$index" ni $occupied} {
+    continue
+  }
+  set x [expr {$index ? ($index + 0.5) * $die_width / 4.0 : ($west_end + $die_width / 4.0) / 2.0}]
+  lappend south_roots south_$index [list $x $clock_south_y] [trunk_run $south $master [list [list $centre $clock_south_y] \
+    [list $x $clock_south_y]] $clock_trunk_step]
+}
+
+# The west end's branch: from the clock pin down to the end's middle.
+set west_y [expr {$die_height / 2.0}]
+set west [trunk_run $port_net $master [list [list [expr {$west_end / 2.0}] $port_y] \
+  [list [expr {$west_end / 2.0}] $west_y]] $clock_trunk_step]
 puts "clock: trunk of [llength [lsearch -all [lmap inst [$block getInsts] {$inst getName}] clkbuf_trunk_*]] buffers"
 
-# The top's registers in regions, each fed from its own branch: the receivers
-# and the east end from their partition's branch, the south band from the
-# centre branch and the west end from the clock pin.
-set right_end [expr {$die_width - $east_end}]
-set regions {}
-set bounds [list $west_end]
-foreach index {0 1 2} {
-  lappend bounds [expr {([lindex $pins $index 0] + [lindex $pins [expr {$index + 1}] 0]) / 2.0}]
+# Double width and spacing on the trunk, so that its routed delay follows
+# the estimate.
+create_ndr -name clock_trunk -spacing *2 -width *2
+foreach net [$block getNets] {
+  if {[string match clk_trunk_* [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
 }
-lappend bounds $die_width
-foreach index {0 1 2 3} {
-  lappend regions north_$index [list [lindex $bounds $index] $part_band_top [lindex $bounds [expr {$index + 1}]] \
-    $die_height] [lindex $branches $index]
-}
-lappend regions east [list $right_end $part_band_bottom $die_width $part_band_top] [lindex $branches 3]
-foreach index {0 1 2 3} {
-  lappend regions south_$index [list [expr {$index ? $index * $die_width / 4.0 : $west_end}] 0.0 \
-    [expr {($index + 1) * $die_width / 4.0}] $part_band_bottom] $south
-}
-lappend regions west [list 0.0 0.0 $west_end $die_height] $port_net
-set region_nets [hang_clock_regions core_clk $regions $master]
 
-# A tree in each region, below each clock gate and for the ring clock, at
+# Clone the clock gates whose registers spread over regions.
+clone_gates_by_region core_clk
+
+# Roots: each north region at its partition's branch end, the east end at
+# partition 3's, each south quarter at its branch end and the west end at
+# its own.
+set roots {}
+foreach index {0 1 2 3} {
+  lappend roots north_$index [list [lindex $pins $index 0] $clock_trunk_y] [lindex $branches $index]
+}
+lappend roots east [list [expr {$die_width - $east_end / 2.0}] [expr {$part_band_top - 20.0}]] [lindex $branches 3]
+foreach {region point net} $south_roots {
+  lappend roots $region $point $net
+}
+lappend roots west [list [expr {$west_end / 2.0}] $west_y] $west
+set region_nets [hang_clock_roots core_clk $roots]
+
+# A tree below each root, below each clock gate and for the ring clock, at
 # most eight sinks a leaf since the kit's Liberty limits every fanout to
 # eight, clocks included.
 set trees [concat $region_nets [gated_clock_nets] [[[$block findBTerm ring_clk] getNet] getName]]
@@ -311,16 +492,15 @@ set ::split_index 0
 split_wide_clock_nets
 detailed_placement
 
-# Delay each region's registers, and those behind each clock gate, to the
-# trunk's arrival at the partitions' pins plus the partition's characterised
-# insertion delay.
+# Delay the groups to the partitions' registers, in two passes at the
+# placement estimate.
 set_propagated_clock [all_clocks]
+foreach share {0.8 1.0} removal {0 1} {
+  estimate_parasitics -placement
+  balance_clock_roots core_clk [partition_register_arrival core_clk] $share $removal
+  detailed_placement
+}
 estimate_parasitics -placement
-set arrivals [lmap name $parts {get_property [get_pins $name/core_clk] arrival_max_rise}]
-set pin_arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-set insertion [part_insertion $::env(BLOCK_VIEWS)/rds_part_slow.clock]
-puts [format "clock: partitions' pins at %.3f ns, %.3f ns inside" $pin_arrival $insertion]
-balance_clock_groups core_clk $region_nets [expr {$pin_arrival + $insertion}] $clock_leaf_margin
 
 # banks ahead of the registers
 clock_banks_early core_clk $clock_bank_advance

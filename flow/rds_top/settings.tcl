@@ -61,8 +61,8 @@ set scan_segment_end [lmap chain {0 1 2 3 4 5 6 7} {format "u_part0/scan_in\[%d\
 
 # Clock. The trunk runs east in the north band to the partition array's
 # centre and splits twice, with equal lengths, to the partitions' clock pins
-# at their north centres. The top's own registers hang on a tree of their own
-# behind a delay that matches the trunk and the partition's insertion delay.
+# at their north centres. Each group of the top's registers hangs on a root
+# at its branch's end, behind a chain of delay buffers placed at the root.
 set clock_ports {core_clk ring_clk}
 set clock_fanout 8
 set clock_root_buffer sg13g2_buf_16
@@ -71,19 +71,19 @@ set clock_leaf_buffer sg13g2_buf_8
 set clock_cluster_diameter 60
 set clock_buffer_distance 200
 set clock_trunk_y [expr {($part_band_top + $die_height) / 2.0}]
+set clock_south_y [expr {$part_band_bottom / 2.0}]
 # Trunk buffers stand 1 mm apart: at 500 um the partitions' pins saw the edge
 # at 2.79 ns after the tree, which with the partition's 2.215 ns inside put
 # its latest registers over the 5.1 ns insertion target. At 1 mm they see it
 # at 2.64 ns (run T5).
 set clock_trunk_step 1000.0
 set clock_buffer_delay 0.09
+set clock_delay_buffer sg13g2_buf_4
+# A buffer of drive 4 in a chain takes 0.15 ns at the slow corner.
+set clock_delay_buffer_delay 0.15
 set clock_leaf_margin 0.1
-# A late gate's tap has a buffer every 400 um; its wire is counted at
-# 0.025 ns a 100 um, as the trunk came out at placement (2.79 ns to the
-# partitions' pins over about 13 stages of 500 um).
-set clock_tap_step 400.0
-set clock_wire_delay 0.00025
-set clock_skew_target 0.3
+set clock_root_margin 0.05
+set clock_root_passes 3
 set clock_bank_advance 0.6
 set clock_bank_buffer sg13g2_buf_8
 set clock_bank_buffer_delay 0.12
