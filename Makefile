@@ -37,7 +37,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/synth_odb.tcl flow/abc.script
 export KIT_CELLS := $(KIT)/cells.tcl
 export BLOCK_VIEWS := $(PART_VIEWS)
 
-.PHONY: all kit rds_part rds_top views ci verify check-floorplan check-scan test-flow early signoff FORCE
+.PHONY: all kit rds_part rds_top views handoff ci verify check-floorplan check-scan test-flow early signoff FORCE
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
@@ -195,6 +195,52 @@ $(PART_EARLY_FILES) &: build/rds_part/early_views.key
 	done
 views: $(PART_VIEW_FILES)
 
+# Hand-off views of both levels for chip integration, in build/handoff/LEVEL.
+# Each corner's parasitics are the final extraction times sign-off's
+# capacitance scaling (1.12 slow, 0.88 fast), the figures that sign-off's own
+# per-corner SPEF carries. The partition's abstract and models are those that
+# the top was built and signed off with; the top's are written from its final
+# database, one corner a session.
+HANDOFF := build/handoff
+handoff_copies = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v _func.sdc _shift.sdc _slow.spef _typ.spef _fast.spef)
+handoff_models = $(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typ.lib _fast.lib)
+
+define handoff_copy
+build/$(1)/handoff.key: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef flow/scale_spef.py \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+$(call handoff_copies,$(1)) &: build/$(1)/handoff.key
+	@echo "== $(1): hand-off layout, netlist, constraints and parasitics"
+	mkdir -p $(HANDOFF)/$(1)
+	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_slow.spef --factor 1.12
+	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_typ.spef --factor 1.0
+	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_fast.spef --factor 0.88
+endef
+$(eval $(call handoff_copy,rds_part))
+$(eval $(call handoff_copy,rds_top))
+
+build/rds_part/handoff_models.key: $(PART_VIEW_FILES)
+$(call handoff_models,rds_part) &: build/rds_part/handoff_models.key
+	@echo "== rds_part: hand-off abstract and timing models"
+	mkdir -p $(HANDOFF)/rds_part
+	cp $(PART_VIEW_FILES) $(HANDOFF)/rds_part/
+
+HANDOFF_TOP_MODELS := $(call handoff_models,rds_top) $(foreach corner,slow typ fast,$(HANDOFF)/rds_top/rds_top_$(corner).clock)
+build/rds_top/handoff_models.key: build/rds_top/final.odb $(filter %.spef,$(call handoff_copies,rds_top)) \
+  flow/handoff.tcl $(COMMON) flow/rds_top/settings.tcl constraints/rds_top_func.sdc $(PART_VIEW_FILES)
+$(HANDOFF_TOP_MODELS) &: build/rds_top/handoff_models.key
+	@echo "== rds_top: hand-off abstract and timing models"
+	for corner in slow typ fast; do \
+	  LEVEL=rds_top OUT=build/rds_top HANDOFF=$(HANDOFF)/rds_top CORNER=$$corner \
+	    $(OPENROAD) flow/handoff.tcl > build/rds_top/handoff_$$corner.log || exit 1; \
+	  grep '^handoff:' build/rds_top/handoff_$$corner.log; \
+	done
+
+handoff: $(foreach level,rds_part rds_top,$(call handoff_copies,$(level))) $(call handoff_models,rds_part) \
+  $(HANDOFF_TOP_MODELS)
+
 # levels
 rds_part: build/rds_part/final.gds views build/rds_part/rds_part_routed.png
 rds_top: build/rds_top/final.gds build/rds_top/rds_top_routed.png
@@ -236,6 +282,7 @@ signoff: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_top/final.gds \
 	status=0; \
 	$(SIGNOFF) run signoff/rds_part.toml --out build/signoff/rds_part || status=1; \
 	$(SIGNOFF) run signoff/rds_top.toml --out build/signoff/rds_top || status=1; \
+	$(MAKE) handoff || status=1; \
 	$(if $(PROJECT_CHECKS),$(MAKE) $(PROJECT_CHECKS) || status=1;) \
 	exit $$status
 
