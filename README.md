@@ -130,7 +130,8 @@ from the clock ports. The partition's models still carry it on `core_clk`,
 because `flow/views.tcl` sets only an input transition, which leaves the
 driving cell in place: on P7's database the partition's mean insertion is
 2.295 ns with it and 2.043 ns without. `make handoff` ran on copies of T7's
-and P7's final databases in 42 s at four threads.
+and P7's final databases in 66 s at four threads, from an empty hand-off
+folder, and a second run with unchanged inputs did nothing.
 
 ## Status
 
