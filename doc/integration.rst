@@ -541,7 +541,7 @@ Limits of the views
 - The netlist has no supply pins. It instantiates ``rds_part``, whose netlist
   is in the partition's folder, the SRAM ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
   and the fill and antenna cells.
-- The SDC files source the sign-off command's own SDC helpers for
+- The SDC files source the sign-off command's own Tcl for the procedure
   ``at_mean_arrival``, which sets the clock reference of the port delays
   (see Port budgets). Your timing set-up must provide that procedure or
   replace those lines with its own reference.
