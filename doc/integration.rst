@@ -305,15 +305,15 @@ you integrate.
      - sign-off's clock check, T7
 
 Every skew target and the insertion delay target is missed in run T7, and
-the figures stand on the pending list. The skew and insertion delay are inside the block and do
-not limit the chip directly, because the port budgets count from the mean
-clock arrival at the top's port registers. What the chip must hold is the
-clock edge at the flops that drive the ``rx`` pins and capture the ``tx``
-pins: the budgets assume that those flops see the edge when the top's port
-registers do on average. Balance your tree to the top's insertion delay
-(the models give it as the clock-tree path of each clock pin), and take any
-remaining skew between your flops and the top's port registers out of the
-port budgets below. The specification sets no chip share of the skew.
+the figures stand on the pending list. The skew inside the block does not
+limit the chip directly, because the port budgets count from the mean clock
+arrival at the top's port registers. The insertion delay does: the budgets
+assume that the flops of yours that drive the ``rx`` pins and capture the
+``tx`` pins see the clock edge when the top's port registers do on average.
+Balance your tree to the top's insertion delay (the models give it as the
+clock-tree path of each clock pin), and take any remaining skew between your
+flops and the top's port registers out of the port budgets below. The
+specification sets no chip share of the skew.
 
 Port budgets
 ------------
