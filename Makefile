@@ -37,7 +37,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/synth_odb.tcl flow/abc.script
 export KIT_CELLS := $(KIT)/cells.tcl
 export BLOCK_VIEWS := $(PART_VIEWS)
 
-.PHONY: all kit rds_part rds_top views handoff ci verify check-floorplan check-scan test-flow early signoff FORCE
+.PHONY: all kit rds_part rds_top views handoff ci verify check-floorplan check-scan test-flow early signoff signoff-part FORCE
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
@@ -280,15 +280,23 @@ early: build/rds_part/4_place.odb build/rds_top/synth.v $(PART_EARLY_FILES)
 PROJECT_CHECKS := $(if $(wildcard flow/checks.mk),checks)
 
 # Every level from RTL to GDS and the flow's checks of both levels, then a
-# whole sign-off run of each level, the partition first since the top's
-# levels check reads its verdict, then the project's design checks on what
-# sign-off extracted. All go ahead, and the target fails if any does.
-signoff: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_top/final.gds \
-  build/rds_part/rds_part_routed.png build/rds_top/rds_top_routed.png build/rds_top/rds_top_clock.png \
-  check-floorplan check-scan
+# whole sign-off run of each level with its figures recorded, the hand-off
+# views, and the project's design checks on what sign-off extracted. The
+# partition's sign-off runs while the top is built, and comes first since the
+# top's levels check reads its verdict. All go ahead, and the target fails if
+# any does.
+signoff-part: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_part/rds_part_routed.png
+	@echo "== rds_part: sign-off"
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/rds_part.toml --record --out build/signoff/rds_part > build/signoff/rds_part.log 2>&1; \
+	  echo $$? > build/signoff/rds_part.status; tail -1 build/signoff/rds_part.log
+
+signoff:
 	status=0; \
-	$(SIGNOFF) run signoff/rds_part.toml --out build/signoff/rds_part || status=1; \
-	$(SIGNOFF) run signoff/rds_top.toml --out build/signoff/rds_top || status=1; \
+	$(MAKE) -j2 signoff-part build/rds_top/final.gds build/rds_top/rds_top_routed.png \
+	  build/rds_top/rds_top_clock.png check-floorplan check-scan || status=1; \
+	[ "$$(cat build/signoff/rds_part.status)" = 0 ] || status=1; \
+	$(SIGNOFF) run signoff/rds_top.toml --record --out build/signoff/rds_top || status=1; \
 	$(MAKE) handoff || status=1; \
 	$(if $(PROJECT_CHECKS),$(MAKE) $(PROJECT_CHECKS) || status=1;) \
 	exit $$status
