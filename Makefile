@@ -195,9 +195,29 @@ $(PART_EARLY_FILES) &: build/rds_part/early_views.key
 	done
 views: $(PART_VIEW_FILES)
 
+# Setup slack of every endpoint at a stage, in both modes, for the stage
+# margins check: $(1) is the level, $(2) the stage, $(3) the files that the
+# dump reads besides the SDC and $(4) the block views.
+ENDPOINT_STAGES := 4_place 5_cts 6_groute final
+endpoint_files = $(foreach stage,$(ENDPOINT_STAGES),$(foreach mode,func shift,build/$(1)/endpoints_$(stage)_$(mode).csv))
+define endpoint_dump
+build/$(1)/endpoints_$(2).key: $(3) flow/endpoints.tcl flow/scale_spef.py $(COMMON) flow/$(1)/settings.tcl \
+  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(4)
+build/$(1)/endpoints_$(2)_func.csv build/$(1)/endpoints_$(2)_shift.csv &: build/$(1)/endpoints_$(2).key
+	@echo "== $(1): endpoint slack at $(2)"
+	for mode in func shift; do \
+	  LEVEL=$(1) OUT=build/$(1) STAGE=$(2) MODE=$$$$mode PYTHON=$(PYTHON) $(OPENROAD) flow/endpoints.tcl \
+	    > build/$(1)/endpoints_$(2)_$$$$mode.log || exit 1; \
+	  grep "^endpoints:" build/$(1)/endpoints_$(2)_$$$$mode.log; \
+	done
+endef
+$(foreach level,rds_part rds_top,$(foreach stage,$(ENDPOINT_STAGES),$(eval $(call endpoint_dump,$(level),$(stage),\
+  $(if $(filter final,$(stage)),build/$(level)/final.odb build/$(level)/final.spef,build/$(level)/$(stage).odb),\
+  $(if $(filter rds_top,$(level)),$(PART_VIEW_FILES))))))
+
 # levels
-rds_part: build/rds_part/final.gds views build/rds_part/rds_part_routed.png
-rds_top: build/rds_top/final.gds build/rds_top/rds_top_routed.png
+rds_part: build/rds_part/final.gds views build/rds_part/rds_part_routed.png $(call endpoint_files,rds_part)
+rds_top: build/rds_top/final.gds build/rds_top/rds_top_routed.png $(call endpoint_files,rds_top)
 
 # single stages, such as make place-rds_part
 define stage_alias
@@ -232,7 +252,8 @@ PROJECT_CHECKS := $(if $(wildcard flow/checks.mk),checks)
 # levels check reads its verdict, then the project's design checks on what
 # sign-off extracted. All go ahead, and the target fails if any does.
 signoff: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_top/final.gds \
-  build/rds_part/rds_part_routed.png build/rds_top/rds_top_routed.png check-floorplan check-scan
+  build/rds_part/rds_part_routed.png build/rds_top/rds_top_routed.png check-floorplan check-scan \
+  $(call endpoint_files,rds_part) $(call endpoint_files,rds_top)
 	status=0; \
 	$(SIGNOFF) run signoff/rds_part.toml --out build/signoff/rds_part || status=1; \
 	$(SIGNOFF) run signoff/rds_top.toml --out build/signoff/rds_top || status=1; \

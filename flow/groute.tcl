@@ -60,6 +60,7 @@ global_connect
 
 # report
 estimate_parasitics -global_routing
+grt::write_segments $out/6_groute.segments
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -digits 3 > $out/6_groute_paths.rpt
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -digits 3 > $out/6_groute_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/6_groute_drv.rpt
