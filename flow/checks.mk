@@ -12,12 +12,13 @@ CLOCK_SKEW_ARGS ?=
 FLAT_TIMING_ARGS ?=
 PARTITION_AREA_ARGS ?=
 RC_FIT_ARGS ?=
+STAGE_MARGINS_ARGS ?=
 
 .PHONY: checks scan-shift scan-shift-rds_part scan-shift-rds_top four-state four-state-rds_part four-state-rds_top \
   four-state-synth four-state-synth-rds_part four-state-synth-rds_top clock-skew flat-timing partition-area \
-  rc-fit rc-check test-checks
+  rc-fit rc-check stage-margins test-checks
 
-checks: scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check
+checks: scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check stage-margins
 
 # scan chains of each level, shifted in Icarus
 scan-shift: scan-shift-rds_part scan-shift-rds_top
@@ -57,8 +58,13 @@ rc-fit:
 rc-check:
 	$(PYTHON) scripts/rc_fit.py --check-only $(RC_FIT_ARGS)
 
+# endpoints that meet a stage's written setup margin and fail once routed
+stage-margins:
+	$(PYTHON) scripts/stage_margins.py $(STAGE_MARGINS_ARGS)
+
 # the checks' own tests, on broken copies of real inputs
-# Run all five before failing, so that one missing input hides no other test.
-CHECK_TESTS = test_scan_shift test_four_state test_clock_skew test_flat_timing test_partition_area
+# Run all six before failing, so that one missing input hides no other test.
+CHECK_TESTS = test_scan_shift test_four_state test_clock_skew test_flat_timing test_partition_area \
+  test_stage_margins
 test-checks:
 	@status=0; for test in $(CHECK_TESTS); do $(PYTHON) scripts/$$test.py || status=1; done; exit $$status
