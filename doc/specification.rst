@@ -635,43 +635,111 @@ a top flop right at the pin.
 Stage margins
 ~~~~~~~~~~~~~
 
-Every stage times the wires at sign-off's corner figures, 1.12 times the
-kit's nominal capacitance at the slow corner and 0.88 times at the fast one,
-and repairs to the margins below. The flow's settings hold them.
+From the clock tree on, every stage times the wires at sign-off's corner
+figures, 1.12 times the kit's nominal capacitance at the slow corner and 0.88
+times at the fast one. Placement times the nominal figures at the slow corner
+with ideal clocks.
 
-.. list-table:: Repair margins by stage
+Each stage has two setup figures. The written margin is the slack that an
+endpoint needs at that stage to meet setup once routed and extracted, and
+the stage margins check holds every endpoint of both levels to it in both
+modes. The repair margin is what the stage's timing repair aims for. An
+endpoint between the two can still fail once routed, so you should look at
+its path before you sign the stage off. The flow's settings hold the repair
+margins. The written ones are kept apart, where only the check reads them,
+so changing them reruns no stage.
+
+.. list-table:: Margins by stage
    :header-rows: 1
 
    * - Stage
-     - Setup
-     - Hold
+     - Setup, written
+     - Setup, repair
+     - Hold, repair
      - Slew and capacitance
    * - Placement
-     - none, judged with ideal clocks
+     - 2.45 ns
+     - none
      - none
      - the Liberty limits
    * - Clock tree
+     - 0.6 ns
      - 0.1 ns
      - 0.08 ns
      - the Liberty limits
    * - Global route
+     - 0.7 ns
      - 0.2 ns
      - 0.08 ns, 0.15 ns at the top
      - 40%
    * - Routed top
+     - none
      - kept
      - 0.05 ns
      - kept
 
-Placement carries no margin, because the tree and its repair move slack both
-ways: the partition went from +1.212 ns at placement to +0.839 ns in
-sign-off (run P7), while the top went from -0.470 ns to met (run T7). A
-placement whose setup slack is above -0.5 ns goes on to the tree. From the
-repaired tree to global route the partition's setup moved by 0.007 ns, so
-0.1 ns covers it. From global route to sign-off the partition gained 0.10 ns
-and the top 0.19 ns on its worst path (run T6), so 0.2 ns is kept for the
-long wires that detailed routing adds. Hold moved the other way at the top:
-+0.148 ns at global route became -0.152 ns after routing (run T7), because
+The written margins come from the endpoint dumps of runs P7 and T7. A flow
+run writes every endpoint's setup slack at the slow corner, in both modes, at
+placement, after the tree, at global route and once routed. The routed
+figures are timed on the extraction at sign-off's slow-corner capacitance and
+give sign-off's worst slack (+0.839 ns in P7, +0.074 ns in T7). An
+endpoint's loss is its slack at the stage minus its routed slack. An endpoint
+is near critical when its slack is under 1.0 ns at the stage or once routed.
+Each written margin is the largest loss of a near-critical endpoint over both
+levels and both modes, rounded up to 0.05 ns.
+
+.. list-table:: Setup slack lost by routing, functional mode (runs P7 and T7)
+   :header-rows: 1
+
+   * - Stage
+     - Median loss, P7 / T7
+     - 99th percentile, P7 / T7
+     - Largest near critical, P7 / T7
+     - Written margin
+   * - Placement
+     - 0.238 / 0.295 ns
+     - 1.424 / 1.922 ns
+     - 2.292 / 2.431 ns
+     - 2.45 ns
+   * - Clock tree
+     - 0.008 / 0.003 ns
+     - 0.495 / 0.823 ns
+     - 0.299 / 0.573 ns
+     - 0.6 ns
+   * - Global route
+     - -0.026 / -0.021 ns
+     - 0.099 / 0.484 ns
+     - 0.249 / 0.680 ns
+     - 0.7 ns
+
+Shift mode has no near-critical endpoint, and its losses are close to those
+of the functional mode. The placement margin is set by clock-gate enables.
+Placement times them with ideal clocks, so the insertion delay that the tree
+puts below a gate comes off its enable check once the clocks propagate. The
+top's report gate went from +2.664 ns at placement to +0.233 ns once routed.
+Other near-critical endpoints lost at most 1.498 ns from placement. After the
+tree the largest loss was 0.573 ns (``u_top_regs.update_value[6]``, +0.673 ns
+to +0.100 ns), and from global route 0.680 ns
+(``u_top_regs.report_cause[6]``, +1.633 ns to +0.953 ns). Nothing fails
+once routed in P7 or T7, so these runs meet any written margin. The repair
+margins of 0.1 ns after the tree and 0.2 ns at global route were set from
+the worst path alone (runs P7 and T6) and are kept. The figures
+come from one run of each level, and the margins should be derived again
+when a run's losses grow past them, which the check notes.
+
+Two figures of these runs differ from the stage reports. T7 predates the
+global-route stage keeping its routes, so its global-route dump comes from a
+fresh global route of the stage's database with the stage's layer
+adjustments. That route reads +0.004 ns at worst, against +0.081 ns in the
+stage's own report. T7's clock-tree database, timed in a session of its own,
+reads -0.377 ns at worst (``chain_data[70]``), against -0.184 ns in the
+stage's report. The cause of that difference has not been found.
+
+Placement carries no repair margin. A placement whose setup slack is above
+-0.5 ns goes on to the tree, because the tree and its repair move slack both
+ways: the top went from -0.470 ns at placement to met (run T7). Hold moved
+the other way at the top, from +0.148 ns at global route to -0.152 ns after
+routing at sign-off's extraction, before the hold repair (run T7), because
 the long clock taps route differently from their estimates. The routed top
 therefore gets a last hold repair at sign-off's own extraction, with a
 0.05 ns margin, since there the flow and sign-off read the same figure.
