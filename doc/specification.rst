@@ -663,7 +663,7 @@ so changing them reruns no stage.
      - none
      - the Liberty limits
    * - Clock tree
-     - 0.6 ns
+     - 0.55 ns
      - 0.1 ns
      - 0.08 ns
      - the Liberty limits
@@ -702,38 +702,38 @@ levels and both modes, rounded up to 0.05 ns.
      - 2.292 / 2.431 ns
      - 2.45 ns
    * - Clock tree
-     - 0.008 / 0.003 ns
-     - 0.495 / 0.823 ns
-     - 0.299 / 0.573 ns
-     - 0.6 ns
+     - 0.008 / 0.005 ns
+     - 0.495 / 0.731 ns
+     - 0.299 / 0.519 ns
+     - 0.55 ns
    * - Global route
-     - -0.026 / -0.021 ns
-     - 0.099 / 0.484 ns
-     - 0.249 / 0.680 ns
+     - -0.027 / -0.020 ns
+     - 0.075 / 0.453 ns
+     - 0.252 / 0.669 ns
      - 0.7 ns
 
 Shift mode has no near-critical endpoint, and its losses are close to those
-of the functional mode. The placement margin is set by clock-gate enables.
+of the functional mode. Clock-gate enables set the placement margin.
 Placement times them with ideal clocks, so the insertion delay that the tree
 puts below a gate comes off its enable check once the clocks propagate. The
 top's report gate went from +2.664 ns at placement to +0.233 ns once routed.
 Other near-critical endpoints lost at most 1.498 ns from placement. After the
-tree the largest loss was 0.573 ns (``u_top_regs.update_value[6]``, +0.673 ns
-to +0.100 ns), and from global route 0.680 ns
-(``u_top_regs.report_cause[6]``, +1.633 ns to +0.953 ns). Nothing fails
-once routed in P7 or T7, so these runs meet any written margin. The repair
-margins of 0.1 ns after the tree and 0.2 ns at global route were set from
-the worst path alone (runs P7 and T6) and are kept. The figures
-come from one run of each level, and the margins should be derived again
-when a run's losses grow past them, which the check notes.
+tree the largest loss was again at a gate enable, 0.519 ns at
+``u_rx1.u_frame_gate``, and 0.442 ns at a register. From global route it was
+0.669 ns (``u_top_regs.report_cause[6]``, +1.622 ns to +0.953 ns).
 
-Two figures of these runs differ from the stage reports. T7 predates the
-global-route stage keeping its routes, so its global-route dump comes from a
-fresh global route of the stage's database with the stage's layer
-adjustments. That route reads +0.004 ns at worst, against +0.081 ns in the
-stage's own report. T7's clock-tree database, timed in a session of its own,
-reads -0.377 ns at worst (``chain_data[70]``), against -0.184 ns in the
-stage's report. The cause of that difference has not been found.
+Nothing fails once routed in P7 or T7, so these runs meet any written
+margin. The figures come from one run of each level, and the margins should
+be derived again when a run's losses grow past them, which the check notes.
+The repair margins of 0.1 ns after the tree and 0.2 ns at global route were
+set from the worst path alone (runs P7 and T6) and are kept.
+
+P7 and T7 predate the global-route stage keeping its routes. Their
+global-route stages were run again from the frozen clock-tree databases,
+which gave the same databases and reports (+0.738 ns and +0.081 ns), and the
+dumps read those routes. The worst slack of every placement, tree and
+global-route dump equals that of its stage report, and the routed dumps give
+sign-off's.
 
 Placement carries no repair margin. A placement whose setup slack is above
 -0.5 ns goes on to the tree, because the tree and its repair move slack both

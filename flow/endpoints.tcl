@@ -20,8 +20,17 @@ corner_wire_rc $corners
 # Estimate the stage's parasitics, or read the routed level's extraction at
 # sign-off's slow-corner capacitance, 1.12 times the nominal rules.
 switch $stage {
-  4_place -
+  4_place {
+    estimate_parasitics -placement
+  }
   5_cts {
+    # The top's tree stage times its clock nets at Metal3's figures, which
+    # its own clock script sets, so set them here too.
+    if {$design eq "rds_top"} {
+      foreach corner $corners {
+        set_wire_rc -clock -corner $corner -layer Metal3
+      }
+    }
     estimate_parasitics -placement
   }
   6_groute {
