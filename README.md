@@ -41,6 +41,7 @@ SIGNOFF OPEN on one clock-slew item (see Status).
 | DRC and LVS | no marker | partition 0 markers, LVS passes; top 0 markers, LVS passes | sign-off, P7 and T7 |
 | Scan shift through every chain | every chain shifts | passes at both levels | `scripts/scan_shift.py` on T7 and P7 |
 | No control output unknown after reset | none | passes at both levels, synthesised and routed | `scripts/four_state.py` on T7 and P7 |
+| Stage margins | every endpoint that meets a stage's written setup margin meets setup once routed | no miss at placement (2.45 ns), clock tree (0.55 ns) or global route (0.7 ns), both modes | `scripts/stage_margins.py` on P7 and T7 |
 | Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 50.2% | `scripts/rc_fit.py` on P7 |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) | signoff mutants, a2e20cd |
 | Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | signoff coverage, a2e20cd |
@@ -114,7 +115,9 @@ Closed:
   (`make test-checks`).
 - The wire RC table fitted from the partition's extraction is read by every
   stage, with sign-off's corner scaling, and the stage margins are derived in
-  the specification (Budgets, Stage margins) and set in the flow.
+  the specification (Budgets, Stage margins) from every endpoint's slack of
+  runs P7 and T7. The repair margins are set in the flow, and the written
+  ones are held by `make stage-margins`, which passes on P7 and T7.
 - `make signoff` rebuilds every level and runs `signoff` on the partition,
   then on the top, then the project's checks. Its commands were run one by
   one on this database; the target itself has not run whole in one go.
