@@ -1272,6 +1272,7 @@ module rds_tb;
   task automatic ring_scenario();
     int request;
     int busy;
+    logic [15:0] written;
     logic [3:0] status;
     logic [15:0] value;
     wait_cycle(100);
@@ -1293,22 +1294,28 @@ module rds_tb;
     ring_collisions();
     check_overflow_clear();
 
-    // Time the apply to land just after a window opens, then write a shadow
-    // boundary at once. The write is refused only while the apply is still
-    // pending, and either answer leaves the boundaries as they were.
-    while ((bench_cycle - rx_window_start) % WINDOW_CYCLES != 30)
-      @(posedge core_clk);
-    ring_write(NODE_TOP, REG_COMMAND, COMMAND_APPLY, STATUS_OK);
-    ring_access(1'b1, 4'd1, REG_BOUNDARY + 8'd1, 16'(boundary_expected[0][1]), status, value);
-    if (status == STATUS_REFUSED)
-      $display("cycle %0d: boundary write during a pending apply refused", bench_cycle);
-    else if (status == STATUS_OK)
-      $display("cycle %0d: note: the apply was carried out before the boundary write arrived, so REFUSED was not reached", bench_cycle);
-    else
-      fail($sformatf("boundary write after an apply answered with status %0d", status));
+    // Request an apply at phases that span a window start and write a shadow
+    // boundary at once. At the specified clocks the write reaches the core
+    // after the window start that carries the apply out, so it must be run
+    // with status OK and change the shadow register alone. The old value
+    // goes back before the next apply.
+    for (int phase = 21; phase <= 28; phase++) begin
+      while ((bench_cycle - rx_window_start) % WINDOW_CYCLES != phase)
+        @(posedge core_clk);
+      written = 16'(boundary_expected[0][1] + 9'(8 * (phase - 20)));
+      ring_write(NODE_TOP, REG_COMMAND, COMMAND_APPLY, STATUS_OK);
+      ring_access(1'b1, 4'd1, REG_BOUNDARY + 8'd1, written, status, value);
+      if (status != STATUS_OK)
+        fail($sformatf("boundary write after an apply at window phase %0d answered with status %0d, expected OK", phase, status));
+      else
+        $display("cycle %0d: boundary write after an apply at window phase %0d run with status OK", bench_cycle, phase);
+      ring_expect(4'd1, REG_BOUNDARY + 8'd1, written);
+      ring_expect(4'd1, REG_ACTIVE + 8'd1, 16'(boundary_expected[0][1]));
+      ring_expect(NODE_TOP, REG_STATUS, STATUS_LOCKED);
+      ring_write(4'd1, REG_BOUNDARY + 8'd1, 16'(boundary_expected[0][1]), STATUS_OK);
+    end
     ring_expect(4'd1, REG_BOUNDARY + 8'd1, 16'(boundary_expected[0][1]));
     ring_expect(4'd1, REG_ACTIVE + 8'd1, 16'(boundary_expected[0][1]));
-    ring_expect(NODE_TOP, REG_STATUS, STATUS_LOCKED);
   endtask
 
   // ring reset run
