@@ -37,7 +37,7 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/synth_odb.tcl flow/abc.script
 export KIT_CELLS := $(KIT)/cells.tcl
 export BLOCK_VIEWS := $(PART_VIEWS)
 
-.PHONY: all kit rds_part rds_top views ci verify check-floorplan check-scan test-flow early signoff FORCE
+.PHONY: all kit rds_part rds_top views ci verify test-units check-floorplan check-scan test-flow early signoff FORCE
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
@@ -240,11 +240,17 @@ signoff: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_top/final.gds \
 	exit $$status
 
 # Model checks, then the lock, the design, the bench, coverage and mutants on
-# the RTL of both levels.
+# the RTL of both levels, then the unit benches.
 verify:
 	$(PYTHON) model/test_model.py
 	$(SIGNOFF) run signoff/rds_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/rds_top.verify
 	$(SIGNOFF) run signoff/rds_part.toml --only lock,design,bench --out build/signoff/rds_part.verify
+	$(MAKE) test-units
+
+# Unit benches, then their test on broken copies of the RTL. Both run before
+# the target fails, so that a failing case hides no other result.
+test-units:
+	@status=0; $(PYTHON) scripts/unit_bench.py || status=1; $(PYTHON) scripts/test_unit_bench.py || status=1; exit $$status
 
 # The RTL checks, the partition through placement with its constraint, macro,
 # supply, floorplan and scan checks, then the early sign-off of both levels.
