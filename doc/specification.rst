@@ -598,9 +598,9 @@ Budgets
    * - Item
      - Budget
    * - Partition cells
-     - 16,000 (structural count at N = 12 about 11,000, of which the chains are 4,400 and the result buffer 3,400)
+     - 13,978 at synthesis, 20,304 placed, 23,265 routed (run P7), at N = 12, the largest value allowed. The first estimate was 16,000
    * - Top's own cells
-     - 12,000 (receivers 6,600, framers 1,800, reorder 1,200, ring 1,200, pipeline stages 800)
+     - 15,180 at synthesis, 21,780 placed, 28,170 routed (run T7). The first estimate was 12,000 (receivers 6,600, framers 1,800, reorder 1,200, ring 1,200, pipeline stages 800), see Sizing
    * - Partition utilisation
      - 52%, channels at most 30 um
    * - Static IR drop
@@ -696,10 +696,58 @@ N is planned at 12, and the architects accept 8 to 12. It is chosen after the
 first synthesis to come nearest 16,000 cells per partition. The first
 synthesis of the partition at N = 12 gave 13,905 cells (12,912 without
 buffers and ties), so N stays at 12, the largest value allowed and the one
-nearest the budget.
+nearest the budget. The Budgets table therefore gives the cell counts of both
+levels as built at N = 12, in place of the first estimates.
 
-The top's own logic came to 13,762 cells at its first synthesis, against the
-planned 12,000. The plan's split had no line for the 96 error counters (768
-flops and about 2,000 cells), which take the difference. The two stages on
-the lock path (see Latency budget) add 1,020 registers in the receivers and
-at the timer, which brings the top to 15,099 cells.
+The placed and routed counts are well above the synthesised ones (runs P7
+and T7). The floorplan gives every tied pin a tie cell of its own (4,844 in
+the partition and 4,257 at the top), and placement, the clock tree and hold
+repair add buffers, among them 1,060 hold buffers in the partition's
+clock-tree stage and 2,289 in the top's.
+
+The top's own logic is 15,180 cells at synthesis in run T7, against the 12,000
+of the first estimate. Synthesis flattens the top, so its statistics have no
+split by unit. The split below comes from a synthesis of the same RTL with
+the flow's script and settings but without flattening. It comes to 16,660
+cells, more than the flattened 15,180, because no logic is shared or removed
+across unit boundaries.
+
+.. list-table:: Top's own cells by unit
+   :header-rows: 1
+
+   * - Unit
+     - First estimate
+     - Synthesised without flattening
+   * - Link receivers (12)
+     - 6,600
+     - 8,307
+   * - Output framers (2)
+     - 1,800
+     - 1,656
+   * - Reorder, with the two ``res_`` stages
+     - 2,000 (reorder 1,200, pipeline stages 800)
+     - 1,283
+   * - Ring bridge and top node
+     - 1,200
+     - 3,646 (bridge 608, top node 3,038)
+   * - Event timer
+     - none
+     - 1,695
+   * - Registers of ``rds_top`` itself and the core reset synchroniser
+     - none
+     - 73
+   * - Total
+     - 11,600, and 400 not assigned
+     - 16,660
+
+Three units take more than their estimate. The top node holds the 96 error
+counters (768 flops) with their walk and read multiplexer, which the ring's
+line did not include, and it alone comes to 3,038 cells. The receivers are
+1,707 cells over their line, and 864 of those are the registers of the two
+stages on the lock path (see Latency budget), whose other 156 registers sit
+at the timer. The event timer had no line of its own. Most of its 1,695
+cells are the registered event numbers of the twelve links with a compare
+and an increment each, the lowest-link select, and a copy of the window
+timing and strobes for each receiver group and partition. Synthesis keeps
+every register of the top, so these copies are not merged. The framers and
+the reorder with its stages come in under their lines.

@@ -30,8 +30,8 @@ SIGNOFF OPEN on one clock-slew item (see Status).
 | Hold, top | no negative slack | +0.038 ns at the fast corner in sign-off; +0.038 ns in flat timing | T7, bf98d90 and 24656f3 |
 | Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, a2e20cd |
 | Latency, first input word to first output word | 170 cycles | 162 cycles (`bench_latency_cycles`) | bench workload, a2e20cd |
-| Partition cells | 16,000 | 13,978 at synthesis, 23,265 routed | P7, 1e4d7ec |
-| Top's own cells | 12,000 planned | 15,180 at synthesis, 28,170 routed | T7, bf98d90 and 24656f3 |
+| Partition cells | 13,978 planned at N = 12 (first estimate 16,000) | 13,978 at synthesis, 20,304 placed, 23,265 routed | P7, 1e4d7ec |
+| Top's own cells | 15,180 planned (first estimate 12,000) | 15,180 at synthesis, 21,780 placed, 28,170 routed | T7, bf98d90 and 24656f3 |
 | Partition utilisation | 52% | 52.19% at the floorplan, 60.55% routed | `scripts/partition_area.py` on P7 and T7 |
 | Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py` on T7 |
 | Die | 1,280 um high, 5:1 | 6,413.36 by 1,280 um (8,209,101 um2), fixed at RTL freeze | a2e20cd |
