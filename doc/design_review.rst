@@ -7,7 +7,8 @@ cases through it and reported the faults that they could show, each with its
 failing case. A second review of the plan added cases 8 to 13. Every fix is in
 the specification, and no requirement was eased.
 
-The runs named below are runs of the top-level testbench (``+test=NAME``).
+The runs named below are runs of the top-level testbench (``+test=NAME``),
+unless a unit bench or a script is named.
 
 .. list-table::
    :header-rows: 1
@@ -81,8 +82,8 @@ The runs named below are runs of the top-level testbench (``+test=NAME``).
    * - 13
      - An apply requested while the timer was unlocked stayed pending. When the links started, partitions copied a set that software was still writing.
      - medium
-     - An apply is carried out at once while the timer is unlocked. Shadow boundary writes are refused while an apply is pending.
-     - ``ring``
+     - An apply is carried out at once while the timer is unlocked. Shadow boundary writes are refused while an apply is pending. At the specified ring clock the next access reaches the core after the window start that carries a pending apply out, so a boundary write sent right after an apply is run.
+     - ``ring`` (boundary writes right after an apply at eight phases around a window start, each run with status OK and changing only the shadow register, passes), and the unit bench ``top_regs`` (``make test-units``) of the top node with the event timer. It reaches the refused status for writes while the apply is pending, which pass, but a write in the cycle after the apply request is passed on unrefused, because the pending flag that the node reads from the timer rises only in the third cycle after the node takes the request. That case fails and stays as a listed miss, since the RTL is frozen
 
 Notes that are not faults were also raised. The arrival order at a chain
 follows the phases, so the specification lists it per region. A link with 52

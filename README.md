@@ -144,8 +144,14 @@ Open, the first three with their figures in `signoff/pending`:
   specification can show them.
 - The refused status of a boundary write during a pending apply cannot be
   reached at the specified ring clock, because the next access arrives after
-  the window start that carries the apply out. The testbench tries it and
-  accepts either answer.
+  the window start that carries the apply out, so the `ring` run requires
+  status OK there. The top node's unit bench (`make test-units`, called last
+  by `make verify`) reaches the refused status and has one failing case, a
+  listed miss: a boundary write in the cycle after the apply request is
+  passed on unrefused, because the pending flag rises only in the third
+  cycle after the node takes the request. The chain carries one access at a
+  time, so no access on the chip can follow that closely, but `make verify`
+  and `make ci` fail on it while the RTL stays frozen.
 - The top's own logic is 15,180 cells at synthesis against the 12,000
   planned, because of the 96 error counters, the two stages on the lock path
   and the keeping of every register apart.
