@@ -4,8 +4,10 @@ Arjuno-RDS design review
 The plan was reviewed before design work by reviewers who had no part in it
 and who received only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show, each with its
-failing case. A second review of the plan added cases 8 to 13. Every fix is in
-the specification, and no requirement was eased.
+failing case. A second review of the plan added cases 8 to 13. The clock
+distribution was redesigned as roots balanced on routed wires, and a third
+review of that section, with the requirements, added cases 14 to 20. Every fix
+is in the specification, and no requirement was eased.
 
 The runs named below are runs of the top-level testbench (``+test=NAME``),
 unless a unit bench or a script is named.
@@ -84,6 +86,41 @@ unless a unit bench or a script is named.
      - medium
      - An apply is carried out at once while the timer is unlocked. Shadow boundary writes are refused while an apply is pending. At the specified ring clock the next access reaches the core after the window start that carries a pending apply out, so a boundary write sent right after an apply is run.
      - ``ring`` (boundary writes right after an apply at eight phases around a window start, each run with status OK and changing only the shadow register, passes), and the unit bench ``top_regs`` (``make test-units``) of the top node with the event timer. It reaches the refused status for writes while the apply is pending, which pass, but a write in the cycle after the apply request is passed on unrefused, because the pending flag that the node reads from the timer rises only in the third cycle after the node takes the request. That case fails and stays as a listed miss (``tests/unit_misses``), since the RTL is frozen and no access on the chip can follow an apply request that closely
+   * - 14
+     - Chains step in whole buffers of 0.15 ns, so a group can land up to 0.075 ns from its target, and the 0.05 ns window of the balancing loop cannot always be met.
+     - medium
+     - The window is 0.08 ns, half a buffer, and the budget carries it. The loop reports the largest gap of each pass.
+     - ROOTS_TABLE
+   * - 15
+     - A clock gate of drive 1 driving a full leaf of eight registers and 100 to 200 um of wire reaches 0.17 to 0.25 ns of transition at the typical corner, over sign-off's 150 ps clock limit.
+     - medium
+     - Gates stand at their registers' centre, cloned by region, with leaves of at most eight sinks within 60 um.
+     - CLOCKS_CHECK
+   * - 16
+     - A gate's chain at the root would reach a gate up to 760 um away through one net from a buffer of drive 4, about 0.27 ns of transition and wire delay in the group.
+     - medium
+     - The section was unclear: a gate's chain stands beside the gate, and the gates' inputs are reached by a tree of their own from the root.
+     - CLOCKS_CHECK
+   * - 17
+     - The insertion budget of 2.5 + 2.3 + 0.3 ns leaves nothing over, and derated by 5% it is 5.355 ns. A partition's internal 0.305 ns with the top's 0.3 ns share gives 0.605 ns.
+     - medium
+     - Insertion and skew are judged on the trees' own delays without derates, as the flat clock check measures them, and the trunk's measured 2.30 ns is in the budget. The partition's own share stays a separate item.
+     - SKEW_CHECK
+   * - 18
+     - A fixed partition insertion delay (2.295 ns) as the top's target goes stale when the partition is rebuilt, and the pin's real transition differs from the view's.
+     - medium
+     - The target is read from the current partition's slow view in each run, and the flat clock check compares each top group with each partition's mean on the routed top.
+     - SKEW_CHECK
+   * - 19
+     - Nothing in the loop gives the banks their 0.6 ns advance, so a bank could arrive with its registers and lose 0.6 ns of its read path.
+     - medium
+     - Each bank has a buffer of its own, fed from the free-running net nearest 0.6 ns ahead of the registers' mean, and the root table lists each bank's arrival against that target.
+     - ROOTS_TABLE, and sign-off timing of the read paths
+   * - 20
+     - Groups below the partitions' mean, and chains that scale differently from wire between corners, can miss hold at the partitions' inputs and on scan hops at the fast corner.
+     - low
+     - The flow repairs hold at the top in both modes at global route and on the routed database, and flat timing judges both levels together at the fast corner.
+     - FLAT_CHECK
 
 Notes that are not faults were also raised. The arrival order at a chain
 follows the phases, so the specification lists it per region. A link with 52

@@ -589,17 +589,19 @@ than one region is cloned in each of them, with the same enables, so no gated
 tree crosses a region's bounds.
 
 The delay that brings a region to the partitions' registers is made of
-buffers of drive 4 placed together at the root, not of wire. A chain common to
-the region stands ahead of the root buffer, and a shorter one ahead of the
-free-running buffer and ahead of each gate, so each group of registers is set
-on its own. The groups are balanced only there, in two passes at the
-placement estimate and then on routed wires: the clock-tree stage routes
-globally, measures each group's mean arrival at the slow corner, sets the
-chains and routes the changed nets again, for at most three passes or until
-every group is within 0.05 ns of the target. The target is the partitions'
-register arrival, which is the arrival at their clock pins plus their
-characterised insertion delay. The banks are clocked 0.6 ns ahead of the
-registers.
+buffers of drive 4 (0.15 ns each at the slow corner), not of wire. A chain
+common to the region stands at the root, ahead of the root buffer. A shorter
+one stands beside the free-running buffer, and one beside each gate, so each
+group of registers is set on its own. The groups are balanced only there, in
+two passes at the placement estimate and then on routed wires: the clock-tree
+stage routes globally, measures each group's mean arrival at the slow corner,
+sets the chains and routes the changed nets again, for at most three passes
+or until every group is within 0.08 ns of the target, half a buffer. The
+target is the partitions' register arrival, which is the arrival at their
+clock pins in the same session plus the insertion delay that the current
+partition's slow view gives. Each bank gets a buffer of its own, fed from the
+free-running net whose arrival comes nearest 0.6 ns ahead of the registers'
+mean.
 
 .. list-table:: Clock delay budget at the slow corner
    :header-rows: 1
@@ -609,13 +611,13 @@ registers.
      - Basis
    * - Trunk to the partitions' pins
      - 2.5 ns
-     - 5.5 mm of trunk in six to seven stages
+     - 5.65 mm of trunk in six to seven stages, 2.30 ns in the trial at global route
    * - Insertion inside a partition
      - 2.3 ns mean, 0.3 ns skew
      - the partition's characterised figure (2.295 ns, run P7)
    * - Top's groups
      - the partitions' mean, 0.3 ns skew
-     - chains at the roots, gap within 0.05 ns
+     - chains at the roots, gap within 0.08 ns
    * - Latest register
      - 5.1 ns
      - 2.5 + 2.3 + 0.3, the top's share above the partitions' mean
@@ -624,7 +626,8 @@ Over all registers of both levels the skew target is 0.6 ns, shared as 0.3 ns
 inside a partition and 0.3 ns between the top's branches. The latter counts
 every top register and each partition's mean arrival. The insertion delay
 target is 5.1 ns, and it is met by the budget above, not by leaving groups
-unbalanced. Port budgets count from the mean clock arrival at the port
+unbalanced. Both are judged on the trees' own delays, without the timing
+derates, by the flat clock check over both levels' netlists and extraction. Port budgets count from the mean clock arrival at the port
 registers, so they do not limit the insertion delay.
 
 The clock-tree stage writes the latency of every group at its root from

@@ -292,7 +292,7 @@ proc balance_routed_roots {port margin passes} {
 }
 
 # Write the latency of every group at its root, as measured now, against
-# the target arrival.
+# the target arrival, and each bank's against the target less its advance.
 proc write_root_table {port target file} {
   set latency [register_latencies $port]
   set stream [open $file w]
@@ -309,6 +309,11 @@ proc write_root_table {port target file} {
       puts $stream [format "%-10s %-48s %9d %8.3f %8.3f %8.3f %8.3f" $region $name [llength $times] $mean \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {$mean - $target}]]
     }
+  }
+  foreach name [instances_of $::bank_master] {
+    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    puts $stream [format "%-10s %-48s %9d %8.3f %8.3f %8.3f %8.3f" bank $name 1 $arrival $arrival $arrival \
+      [expr {$arrival - ($target - $::clock_bank_advance)}]]
   }
   close $stream
 }

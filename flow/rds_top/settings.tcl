@@ -82,7 +82,8 @@ set clock_delay_buffer sg13g2_buf_4
 # A buffer of drive 4 in a chain takes 0.15 ns at the slow corner.
 set clock_delay_buffer_delay 0.15
 set clock_leaf_margin 0.1
-set clock_root_margin 0.05
+# Half a delay buffer: a group's gap comes no closer in whole buffers.
+set clock_root_margin 0.08
 set clock_root_passes 3
 set clock_bank_advance 0.6
 set clock_bank_buffer sg13g2_buf_8
