@@ -51,14 +51,16 @@ partition-area:
 	$(PYTHON) scripts/partition_area.py $(PARTITION_AREA_ARGS)
 
 # Fit the wire RC file from the routed partition, or judge the committed one.
+# The top is held out: its nets only measure the density model.
+RC_HELD_OUT ?= --held-out build/rds_top/final.odb build/rds_top/6_groute.odb build/rds_top/final.spef
 rc-fit:
-	$(PYTHON) scripts/rc_fit.py $(RC_FIT_ARGS)
+	$(PYTHON) scripts/rc_fit.py $(RC_HELD_OUT) $(RC_FIT_ARGS)
 
 rc-check:
-	$(PYTHON) scripts/rc_fit.py --check-only $(RC_FIT_ARGS)
+	$(PYTHON) scripts/rc_fit.py --check-only $(RC_HELD_OUT) $(RC_FIT_ARGS)
 
 # the checks' own tests, on broken copies of real inputs
-# Run all five before failing, so that one missing input hides no other test.
-CHECK_TESTS = test_scan_shift test_four_state test_clock_skew test_flat_timing test_partition_area
+# Run all six before failing, so that one missing input hides no other test.
+CHECK_TESTS = test_scan_shift test_four_state test_clock_skew test_flat_timing test_partition_area test_rc_fit
 test-checks:
 	@status=0; for test in $(CHECK_TESTS); do $(PYTHON) scripts/$$test.py || status=1; done; exit $$status

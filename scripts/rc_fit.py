@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 # Wire RC fitted from the routed partition's extraction
 import argparse
+import bisect
 import math
 import os
 import re
@@ -29,8 +30,8 @@ LEAST_LAYER_UM = 2000.0
 LEAST_LAYER_NETS = 20
 LEAST_CUTS = 200
 
-# Print each routed net's length on every layer and its vias on every cut
-# layer, then its Steiner length from a placement estimate at one
+# Print each routed net's length on every layer, its vias on every cut layer
+# and its segments, then its Steiner length from a placement estimate at one
 # picofarad and one kilohm a micron.
 FACTS_TCL = r"""
 source flow/kit.tcl
@@ -56,6 +57,7 @@ proc cut_of {via} {
 # Walk a routed wire's paths, adding up the segments on each layer.
 proc routed {wire} {
   global unit
+  set ::segments {}
   set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   set points {}
@@ -77,6 +79,7 @@ proc routed {wire} {
         lassign $point x y
         lassign $previous x0 y0
         add lengths [[$decoder getLayer] getName] [expr {(abs($x - $x0) + abs($y - $y0)) / $unit}]
+        lappend ::segments [list [[$decoder getLayer] getName] $x0 $y0 $x $y]
       }
       set previous $point
       dict set points [$decoder getJunctionId] $point
@@ -102,6 +105,9 @@ foreach net [$block getNets] {
   set layers [lmap {layer length} $lengths {format %s=%.3f $layer $length}]
   set vias [lmap {cut count} $cuts {format %s=%d $cut $count}]
   puts $facts "NET [$net getName] $type [llength [$net getITerms]] [join $layers ,] [join $vias ,]"
+  foreach segment $::segments {
+    puts $facts "SEGMENT [$net getName] [join $segment]"
+  }
 }
 
 # Steiner lengths, from a placement estimate at unit RC
@@ -111,6 +117,38 @@ estimate_parasitics -placement
 set corner [sta::cmd_scene]
 foreach net [get_nets *] {
   puts $facts "STEINER [get_full_name $net] [format %.3f [expr {[$net wire_capacitance $corner max] * 1e12}]]"
+}
+close $facts
+puts "DONE"
+"""
+
+# Print the GCell edges, the die's far edge last, each routing layer's
+# direction and pitch, and every global-route guide of the signal and clock
+# nets.
+GUIDES_TCL = r"""
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+set facts [open $::env(FACTS) w]
+set grid [$block getGCellGrid]
+set die [$block getDieArea]
+puts $facts "UNITS [$block getDbUnitsPerMicron]"
+if {$grid ne "NULL"} {
+  puts $facts "GCELLS X [join [concat [$grid getGridX] [$die xMax]] ,]"
+  puts $facts "GCELLS Y [join [concat [$grid getGridY] [$die yMax]] ,]"
+}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    puts $facts "LAYER [$layer getName] [$layer getDirection] [$layer getPitch]"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {SIGNAL CLOCK}} {
+    continue
+  }
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    puts $facts "GUIDE [$net getName] [[$guide getLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
 }
 close $facts
 puts "DONE"
@@ -372,6 +410,134 @@ def spread(estimate, reference, names):
     return errors[max(0, math.ceil(SHARE * len(errors)) - 1)]
 
 
+class Grid:
+    """The global router's GCells, in database units, and each routing
+    layer's direction and pitch."""
+
+    def __init__(self, columns, rows, layers, unit):
+        self.columns, self.rows, self.layers, self.unit = columns, rows, layers, unit
+
+    def index(self, edges, value):
+        return min(max(0, bisect.bisect_right(edges, value) - 1), len(edges) - 2)
+
+    def extent(self, edges, index):
+        return edges[index + 1] - edges[index]
+
+    def tracks(self, layer, cell):
+        """Tracks of a layer across one GCell."""
+        horizontal, pitch = self.layers[layer]
+        return (self.extent(self.rows, cell[1]) if horizontal else self.extent(self.columns, cell[0])) / pitch
+
+
+def read_grid(text, source):
+    """The grid and the guides from a global-route facts file."""
+    found, unparsed = parse(text, {"UNITS": r"UNITS (\d+)", "GCELLS": r"GCELLS ([XY]) ([\d,]+)", "LAYER": r"LAYER (\S+) (\S+) (\d+)",
+                                   "GUIDE": r"GUIDE (\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)"}, source)
+    edges = {axis: [int(value) for value in values.split(",")] for axis, values in found["GCELLS"]}
+    layers = {name: (direction == "HORIZONTAL", int(pitch)) for name, direction, pitch in found["LAYER"]
+              if direction in ("HORIZONTAL", "VERTICAL") and int(pitch) > 0}
+    grid = Grid(edges.get("X", []), edges.get("Y", []), layers, float(found["UNITS"][0][0])) \
+        if len(edges.get("X", [])) > 1 and len(edges.get("Y", [])) > 1 and layers and found["UNITS"] else None
+    guides = {}
+    for net, layer, *corners in found["GUIDE"]:
+        guides.setdefault(plain(net), []).append((layer, *map(int, corners)))
+    return grid, guides, unparsed
+
+
+def guide_lengths(grid, guides):
+    """Each net's global-route length in every GCell of every layer, in um,
+    centre to centre along the layer's direction. A guide one GCell long
+    only takes the net to another layer and carries no length."""
+    cells = {}
+    for net, shapes in guides.items():
+        lengths = cells.setdefault(net, {})
+        for layer, x0, y0, x1, y1 in shapes:
+            if layer not in grid.layers:
+                continue
+            horizontal = grid.layers[layer][0]
+            first = (grid.index(grid.columns, x0), grid.index(grid.rows, y0))
+            last = (grid.index(grid.columns, x1 - 1), grid.index(grid.rows, y1 - 1))
+            axis = 0 if horizontal else 1
+            edges = grid.columns if horizontal else grid.rows
+            if first[axis] == last[axis]:
+                continue
+            for i in range(first[0], last[0] + 1):
+                for j in range(first[1], last[1] + 1):
+                    step = (i, j)[axis]
+                    length = grid.extent(edges, step) / (2 if step in (first[axis], last[axis]) else 1)
+                    table = lengths.setdefault(layer, {})
+                    table[(i, j)] = max(table.get((i, j), 0.0), length / grid.unit)
+    return cells
+
+
+def segment_lengths(grid, segments):
+    """Each net's routed length in every GCell of every layer, in um."""
+    cells = {}
+    for net, shapes in segments.items():
+        lengths = cells.setdefault(net, {})
+        for layer, x0, y0, x1, y1 in shapes:
+            if layer not in grid.layers or (x0 != x1) == (y0 != y1):
+                continue
+            axis, edges = (0, grid.columns) if y0 == y1 else (1, grid.rows)
+            start, end = sorted((x0, x1) if axis == 0 else (y0, y1))
+            fixed = grid.index(grid.rows, y0) if axis == 0 else grid.index(grid.columns, x0)
+            step = grid.index(edges, start)
+            table = lengths.setdefault(layer, {})
+            while start < end:
+                stop = min(end, edges[step + 1]) if step + 1 < len(edges) else end
+                cell = (step, fixed) if axis == 0 else (fixed, step)
+                table[cell] = table.get(cell, 0.0) + (stop - start) / grid.unit
+                start, step = stop, step + 1
+    return cells
+
+
+def density_rows(grid, cells):
+    """Each net's length on every layer and the same length weighted by the
+    share of the layer's tracks that other nets take in each GCell."""
+    taken = {}
+    for lengths in cells.values():
+        for layer, table in lengths.items():
+            for cell, length in table.items():
+                taken[(layer, cell)] = taken.get((layer, cell), 0.0) + length
+    rows = {}
+    for net, lengths in cells.items():
+        row = {}
+        for layer, table in lengths.items():
+            horizontal = grid.layers[layer][0]
+            crowded = 0.0
+            for cell, length in table.items():
+                span = grid.extent(grid.columns if horizontal else grid.rows, cell[0 if horizontal else 1]) / grid.unit
+                others = (taken[(layer, cell)] - length) / span
+                crowded += length * others / grid.tracks(layer, cell)
+            row[layer] = (sum(table.values()), crowded)
+        rows[net] = row
+    return rows
+
+
+def density_matrix(rows, nets, layers):
+    return [[rows[name].get(layer, (0.0, 0.0))[0] for layer in layers] +
+            [rows[name].get(layer, (0.0, 0.0))[1] for layer in layers] for name in nets]
+
+
+def fit_density(rows, nets, extraction):
+    """Ground and coupling capacitance a micron of each layer, the coupling
+    scaled by the share of tracks that other nets take."""
+    layers = [layer for layer in ROUTING_LAYERS if any(layer in rows[name] for name in nets)]
+    matrix = density_matrix(rows, nets, layers)
+    targets = [extraction[name][0] for name in nets]
+    values = least_squares(matrix, targets)
+    model = {layer: (values[index], values[len(layers) + index]) for index, layer in enumerate(layers)}
+    return model, quality(matrix, targets, values)
+
+
+def density_estimate(model, rows, names, table):
+    """Each net's capacitance from the model; a layer that the fitted level
+    does not route on takes the per-layer table's figure, without density."""
+    figures = dict({layer: (capacitance, 0.0) for layer, capacitance in table.items()}, **model)
+    return {name: sum(figures.get(layer, (0.0, 0.0))[0] * length + figures.get(layer, (0.0, 0.0))[1] * crowded
+                      for layer, (length, crowded) in rows[name].items()) for name in names}
+
+
 def judge(findings, nets, routed, steiner, extraction, estimated, layer_capacitance, out):
     """Judge the placement estimate against extraction on the long nets and
     report the global-routing estimate beside it. Both sides are wire
@@ -453,6 +619,38 @@ def judge(findings, nets, routed, steiner, extraction, estimated, layer_capacita
     return share, global_share
 
 
+def read_level(findings, odb, spef, prefix, name, args):
+    """A routed database's nets: kind, length on each layer and cuts on each
+    cut layer; Steiner lengths; routed segments; and its extraction."""
+    expect = findings.expect
+    say(f"reading the routed wires of {odb}")
+    text, error = run_openroad(FACTS_TCL, {"DATABASE": str(odb)}, args.out, name, args.timeout)
+    if text is None:
+        expect(False, "routed lengths", error)
+        findings.stop()
+    found, unparsed = parse(text, {"NET": r"NET (\S+) (\S+) \d+ ?(\S*) ?(\S*)", "STEINER": r"STEINER (\S+) (\S+)",
+                                   "SEGMENT": r"SEGMENT (\S+) (\S+) (-?\d+) (-?\d+) (-?\d+) (-?\d+)"},
+                            f"{name}.txt")
+    expect(not unparsed, f"every line of the routed facts of {odb} read",
+           f"{len(unparsed)} unread, such as {unparsed[0] if unparsed else ''}")
+    routed, segments = {}, {}
+    for net, kind, lengths, cuts in found["NET"]:
+        layer_lengths = {key: float(value) for key, value in (item.split("=") for item in lengths.split(",") if item)}
+        cut_counts = {key: int(value) for key, value in (item.split("=") for item in cuts.split(",") if item)}
+        routed[prefix + plain(net)] = (kind, layer_lengths, cut_counts)
+    for net, layer, *corners in found["SEGMENT"]:
+        segments.setdefault(prefix + plain(net), []).append((layer, *map(int, corners)))
+    steiner = {prefix + plain(net): float(length) for net, length in found["STEINER"]}
+    say(f"reading {spef}")
+    part = read_spef(spef)
+    expect(part.pin_capacitance == "NONE", f"{spef} leaves pin capacitance out, as the estimate does",
+           f"its *DESIGN_FLOW gives PIN_CAP {part.pin_capacitance or 'nothing'}")
+    uneven = part.uneven()
+    expect(not uneven, f"every net's total in {spef} is the sum of its capacitances",
+           f"{len(uneven)} differ, such as {', '.join(uneven[:3])}")
+    return routed, steiner, segments, {prefix + net: value for net, value in part.nets.items()}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Fit per-layer wire resistance and capacitance from the routed "
                                      "partition's extraction, write them as a set_layer_rc file for the flow, and "
@@ -463,6 +661,12 @@ def main():
     parser.add_argument("--also", nargs=2, type=Path, action="append", default=[], metavar=("ODB", "SPEF"),
                         help="another routed database and its extraction to fit from, such as the routed top, "
                         "which alone routes on TopMetal1")
+    parser.add_argument("--groute", type=Path, default=Path("build/rds_part/6_groute.odb"),
+                        help="the first database's level after global route, with its guides")
+    parser.add_argument("--held-out", nargs=3, type=Path, action="append", default=[],
+                        metavar=("ODB", "GROUTE", "SPEF"), help="a level to measure the density model on and not fit "
+                        "from: its routed database, its database after global route and its extraction")
+    parser.add_argument("--run", default="", help="the run that built the inputs, named in the file's header")
     parser.add_argument("--output", type=Path, default=Path("flow/layer_rc.tcl"), help="the set_layer_rc file written")
     parser.add_argument("--check-only", action="store_true", help="judge the existing file without writing it")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds for each OpenROAD session")
@@ -475,6 +679,9 @@ def main():
     # inputs
     pairs = [(args.odb, args.spef)] + [tuple(pair) for pair in args.also]
     needed = [item for odb, spef in pairs for item in (("routed database", odb), ("extraction", spef))]
+    needed.append(("global-routed database", args.groute))
+    needed += [item for odb, groute, spef in args.held_out
+               for item in (("routed database", odb), ("global-routed database", groute), ("extraction", spef))]
     needed += [("platform RC", PLATFORM_RC), ("technology LEF", TECHNOLOGY_LEF)]
     if args.check_only:
         needed.append(("RC file", args.output))
@@ -487,32 +694,15 @@ def main():
 
     # Read the routed lengths, the Steiner lengths and the extraction of
     # each database, its nets named apart from the first's by a prefix.
-    routed, steiner = {}, {}
+    routed, steiner, segments = {}, {}, {}
     extraction = Extraction()
     for index, (odb, spef) in enumerate(pairs):
         prefix = f"{index}:" if index else ""
-        say(f"reading the routed wires of {odb}")
-        text, error = run_openroad(FACTS_TCL, {"DATABASE": str(odb)}, args.out, f"routed_{index}", args.timeout)
-        if text is None:
-            expect(False, "routed lengths", error)
-            findings.stop()
-        found, unparsed = parse(text, {"NET": r"NET (\S+) (\S+) \d+ ?(\S*) ?(\S*)", "STEINER": r"STEINER (\S+) (\S+)"},
-                                f"routed_{index}.txt")
-        expect(not unparsed, f"every line of the routed facts of {odb} read",
-               f"{len(unparsed)} unread, such as {unparsed[0] if unparsed else ''}")
-        for name, kind, lengths, cuts in found["NET"]:
-            layer_lengths = {key: float(value) for key, value in (item.split("=") for item in lengths.split(",") if item)}
-            cut_counts = {key: int(value) for key, value in (item.split("=") for item in cuts.split(",") if item)}
-            routed[prefix + plain(name)] = (kind, layer_lengths, cut_counts)
-        steiner.update({prefix + plain(name): float(length) for name, length in found["STEINER"]})
-        say(f"reading {spef}")
-        part = read_spef(spef)
-        expect(part.pin_capacitance == "NONE", f"{spef} leaves pin capacitance out, as the estimate does",
-               f"its *DESIGN_FLOW gives PIN_CAP {part.pin_capacitance or 'nothing'}")
-        uneven = part.uneven()
-        expect(not uneven, f"every net's total in {spef} is the sum of its capacitances",
-               f"{len(uneven)} differ, such as {', '.join(uneven[:3])}")
-        extraction.nets.update({prefix + name: value for name, value in part.nets.items()})
+        level = read_level(findings, odb, spef, prefix, f"routed_{index}", args)
+        for table, part in zip((routed, steiner, segments, extraction.nets), level):
+            table.update(part)
+        if not index:
+            first_level = level
     nets = [name for name in routed if name in extraction.nets and sum(routed[name][1].values()) > 0]
     say(f"{len(routed)} routed nets, {len(extraction.nets)} extracted, {len(nets)} in both")
     expect(len(nets) >= 0.9 * max(1, len(routed)), "extraction covers the routed nets",
@@ -599,7 +789,8 @@ def main():
         say(f"judging the existing {args.output}")
     else:
         sources = ", ".join(f"{odb} and {spef}" for odb, spef in pairs)
-        header = [f"# Generated by scripts/rc_fit.py from {sources}; do not edit",
+        run = f" (run {args.run})" if args.run else ""
+        header = [f"# Generated by scripts/rc_fit.py from {sources}{run}; do not edit",
                   "", "# per layer and cut, in kilohm and picofarad a micron"]
         footer = ["", "# placement estimate a Steiner micron, fitted over every net of its kind"]
         args.output.write_text("\n".join(header + lines + footer + wire_lines) + "\n")
@@ -624,8 +815,86 @@ def main():
         expect(bool(found["GUIDES"]) and int(found["GUIDES"][0][0]) > 0, f"{odb} keeps its global routes")
         for key, values in estimated.items():
             values.update({prefix + plain(name): float(value) for name, value in found[key]})
-    judge(findings, nets, routed, steiner, extraction, estimated,
-          {layer: value[1] for layer, value in judged_layers.items()}, args.out)
+    table_capacitance = {layer: value[1] for layer, value in judged_layers.items()}
+    judge(findings, nets, routed, steiner, extraction, estimated, table_capacitance, args.out)
+
+    # Fit the density model on the first database's global routes and
+    # measure it on the long nets of every level.
+    levels = [("fitted", args.groute, first_level)]
+    for index, (odb, groute, spef) in enumerate(args.held_out):
+        levels.append((f"held out {index + 1}", groute, read_level(findings, odb, spef, "", f"held_out_{index + 1}",
+                                                                      args)))
+    measured = []
+    for label, groute, (level_routed, _, level_segments, level_extraction) in levels:
+        say(f"reading the global routes of {groute}")
+        session = f"guides_{label.replace(' ', '_')}"
+        text, error = run_openroad(GUIDES_TCL, {"DATABASE": str(groute)}, args.out, session, args.timeout)
+        if text is None:
+            expect(False, f"global routes of {groute}", error)
+            findings.stop()
+        grid, guides, unparsed = read_grid(text, f"{session}.txt")
+        expect(not unparsed, f"every line of the global routes of {groute} read",
+               f"{len(unparsed)} unread, such as {unparsed[0] if unparsed else ''}")
+        if not expect(grid is not None, f"{groute} gives its GCell grid and routing layers"):
+            findings.stop()
+        long_nets = [name for name in level_routed if sum(level_routed[name][1].values()) >= LONG_NET_UM
+                     and level_extraction.get(name, [0.0])[0] > 0]
+        unguided = [name for name in long_nets if name not in guides]
+        expect(not unguided, f"every long net of {groute} has guides",
+               f"{len(unguided)} without, such as {', '.join(unguided[:3])}")
+        measured.append((label, groute, level_extraction, [name for name in long_nets if name in guides],
+                         density_rows(grid, guide_lengths(grid, guides)),
+                         density_rows(grid, segment_lengths(grid, level_segments))))
+    label, groute, fit_extraction, _, global_rows, routed_rows = measured[0]
+    fit_nets = [name for name in global_rows if name in routed_rows and fit_extraction.get(name, [0.0])[0] > 0]
+    if not expect(bool(fit_nets), f"nets of {groute} to fit the density model on"):
+        findings.stop()
+    global_model, global_quality = fit_density(global_rows, fit_nets, fit_extraction)
+    routed_model, routed_quality = fit_density(routed_rows, fit_nets, fit_extraction)
+    say(f"density model fitted on the global routes of {len(fit_nets)} nets of {groute}: "
+        f"R squared {global_quality[0]:.3f}; on their routed wires: R squared {routed_quality[0]:.3f}")
+
+    # Fit on every other net and measure on the long nets of the rest, so
+    # that the fitted level's own figure is seen on nets the fit did not use.
+    ordered = sorted(fit_nets)
+    halves = (ordered[0::2], ordered[1::2])
+    long_fit = set(measured[0][3])
+    hits = checked = 0
+    for train, test in (halves, halves[::-1]):
+        half_model, _ = fit_density(global_rows, train, fit_extraction)
+        judged = [name for name in test if name in long_fit]
+        estimate = density_estimate(half_model, global_rows, judged, table_capacitance)
+        hits += sum(1 for name in judged if abs(estimate[name] / fit_extraction[name][0] - 1) <= TOLERANCE)
+        checked += len(judged)
+    if expect(checked > 0, f"long nets of {groute} in both halves"):
+        say(f"density model fitted on half the nets of {groute}, measured on the other half: "
+            f"{100 * hits / checked:.1f}% of {checked} long nets within {100 * TOLERANCE:.0f}%; not judged")
+    with open(args.out / "density_model.csv", "w") as table:
+        table.write("layer,ground_pf_per_um,coupling_pf_per_um,routed_ground_pf_per_um,routed_coupling_pf_per_um\n")
+        for layer in ROUTING_LAYERS:
+            if layer in global_model or layer in routed_model:
+                ground, coupling = global_model.get(layer, (0.0, 0.0))
+                routed_ground, routed_coupling = routed_model.get(layer, (0.0, 0.0))
+                table.write(f"{layer},{ground:.5E},{coupling:.5E},{routed_ground:.5E},{routed_coupling:.5E}\n")
+                say(f"  {layer:10} ground {ground:.4E} pF/um, coupling {coupling:.4E} pF/um at full tracks")
+    with open(args.out / "density_nets.csv", "w") as table:
+        table.write("level,net,extracted_pf,global_route_density_pf,routed_density_pf\n")
+        for label, groute, level_extraction, long_nets, global_rows, routed_rows in measured:
+            if not expect(bool(long_nets), f"long nets of {groute} to measure the density model on"):
+                continue
+            extracted = {name: level_extraction[name][0] for name in long_nets}
+            from_global = density_estimate(global_model, global_rows, long_nets, table_capacitance)
+            from_routed = density_estimate(routed_model, routed_rows, long_nets, table_capacitance)
+            for name in long_nets:
+                table.write(f"{label},{name},{extracted[name]:.5f},{from_global[name]:.5f},"
+                            f"{from_routed.get(name, 0.0):.5f}\n")
+            global_share, global_median = share_within(from_global, extracted, long_nets)
+            routed_share, routed_median = share_within(from_routed, extracted, long_nets)
+            say(f"density model on the global routes, {label} ({groute}): {100 * global_share:.1f}% of "
+                f"{len(long_nets)} nets within {100 * TOLERANCE:.0f}%, median {global_median:.3f}; "
+                f"{100 * SHARE:.0f}% within {100 * spread(from_global, extracted, long_nets):.0f}%; not judged")
+            say(f"  the same model on the routed wires and their own density: {100 * routed_share:.1f}% within, "
+                f"median {routed_median:.3f}; not judged")
 
     if findings.failures:
         findings.stop()
