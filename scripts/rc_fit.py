@@ -619,6 +619,10 @@ def judge(findings, nets, routed, steiner, extraction, estimated, layer_capacita
     return share, global_share
 
 
+def level_label(label):
+    return "the fitted level" if label == "fitted" else f"held-out level {label.split()[-1]}"
+
+
 def read_level(findings, odb, spef, prefix, name, args):
     """A routed database's nets: kind, length on each layer and cuts on each
     cut layer; Steiner lengths; routed segments; and its extraction."""
@@ -842,6 +846,27 @@ def main():
         unguided = [name for name in long_nets if name not in guides]
         expect(not unguided, f"every long net of {groute} has guides",
                f"{len(unguided)} without, such as {', '.join(unguided[:3])}")
+
+        # the flow's own estimates at this stage, with the judged file
+        text, error = run_openroad(CHECK_TCL, {"DATABASE": str(groute), "RC_FILE": str(args.output)}, args.out,
+                                   f"stage_{session}", args.timeout)
+        if text is None:
+            expect(False, f"estimate of {groute} with {args.output}", error)
+            findings.stop()
+        patterns = {key: rf"{key} (\S+) (\S+)" for key in ("PLACEMENT", "GLOBAL", "PINS")}
+        patterns["GUIDES"] = r"GUIDES (\d+)"
+        found, unparsed = parse(text, patterns, f"stage_{session}.txt")
+        expect(not unparsed, f"every line of the estimate of {groute} read",
+               f"{len(unparsed)} unread, such as {unparsed[0] if unparsed else ''}")
+        extracted = {name: level_extraction[name][0] for name in long_nets}
+        for key, stage in (("PLACEMENT", "placement"), ("GLOBAL", "global-routing")):
+            estimate = {plain(name): float(value) for name, value in found[key]}
+            present = [name for name in long_nets if name in estimate]
+            if expect(bool(present), f"long nets of {level_label(label)} in the {stage} estimate of {groute}"):
+                stage_share, stage_median = share_within(estimate, extracted, present)
+                say(f"{stage} estimate of {groute} with {args.output}: {100 * stage_share:.1f}% of "
+                    f"{len(present)} long nets (of {len(long_nets)}) within {100 * TOLERANCE:.0f}%, median "
+                    f"{stage_median:.3f}; not judged")
         measured.append((label, groute, level_extraction, [name for name in long_nets if name in guides],
                          density_rows(grid, guide_lengths(grid, guides)),
                          density_rows(grid, segment_lengths(grid, level_segments))))
