@@ -632,6 +632,94 @@ buffered wire and the 0.3 ns of skew between the levels, with margin. Inside,
 The minimum delays are zero, so that hold inside the partition is closed for
 a top flop right at the pin.
 
+Wire RC
+~~~~~~~
+
+Every stage of the flow times its wires with one RC table in
+``flow/layer_rc.tcl``, fitted by least squares over every routed net of the
+partition against its own nominal extraction. ``scripts/rc_fit.py`` writes the
+file (``make rc-fit``) and judges it (``make rc-check``), and you should not
+edit it by hand. The table below was fitted from run P7. A layer or cut that
+the partition routes too little on keeps the platform's figure (Metal1) or the
+technology LEF's (TopMetal1, TopMetal2 and their vias). Before global route
+the flow estimates each net on its Steiner tree with the figures of the last
+two rows.
+
+.. list-table:: Wire RC at nominal extraction, run P7
+   :header-rows: 1
+
+   * - Layer or via
+     - Resistance
+     - Capacitance (fF/um)
+     - Source
+   * - Metal1
+     - 8.546 ohm/um
+     - 1.0e-7
+     - platform
+   * - Metal2
+     - 0.4365 ohm/um
+     - 0.1557
+     - fitted, 503,829 um
+   * - Metal3
+     - 0.4406 ohm/um
+     - 0.1779
+     - fitted, 858,962 um
+   * - Metal4
+     - 0.4365 ohm/um
+     - 0.1733
+     - fitted, 83,186 um
+   * - Metal5
+     - 0.4396 ohm/um
+     - 0.1487
+     - fitted, 217,048 um
+   * - TopMetal1
+     - 0.0128 ohm/um
+     - 0.1109
+     - technology LEF
+   * - TopMetal2
+     - 0.0073 ohm/um
+     - 0.0901
+     - technology LEF
+   * - Via1
+     - 20.07 ohm
+     -
+     - fitted, 73,521 cuts
+   * - Via2
+     - 20.09 ohm
+     -
+     - fitted, 74,072 cuts
+   * - Via3
+     - 20.13 ohm
+     -
+     - fitted, 3,803 cuts
+   * - Via4
+     - 20.06 ohm
+     -
+     - fitted, 1,827 cuts
+   * - TopVia1
+     - 4.0 ohm
+     -
+     - technology LEF
+   * - TopVia2
+     - 2.2 ohm
+     -
+     - technology LEF
+   * - Signal net, a Steiner micron
+     - 1.235 ohm/um
+     - 0.1716
+     - fitted over 21,718 nets
+   * - Clock net, a Steiner micron
+     - 1.252 ohm/um
+     - 0.1749
+     - fitted over 1,765 nets
+
+The placement estimate of wire capacitance must be within 10% of extraction on
+90% of the nets longer than 200 um. With this table it is on 50.6% of the
+partition's 2,032 such nets (run P7), so the requirement is not met. Coupling
+to neighbouring nets is about half of a long net's capacitance and depends on
+which tracks beside it are taken, which neither the Steiner length nor the
+global route's use of each GCell predicts within 10%.
+
 Stage margins
 ~~~~~~~~~~~~~
 
