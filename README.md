@@ -41,7 +41,7 @@ SIGNOFF OPEN on one clock-slew item (see Status).
 | DRC and LVS | no marker | partition 0 markers, LVS passes; top 0 markers, LVS passes | sign-off, P7 and T7 |
 | Scan shift through every chain | every chain shifts | passes at both levels | `scripts/scan_shift.py` on T7 and P7 |
 | No control output unknown after reset | none | passes at both levels, synthesised and routed | `scripts/four_state.py` on T7 and P7 |
-| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 50.2% | `scripts/rc_fit.py` on P7 |
+| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 50.6% at placement, 64.0% at global route with a density model (top held out: 48.9%) | `scripts/rc_fit.py` on P7 and T7 |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) | signoff mutants, a2e20cd |
 | Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | signoff coverage, a2e20cd |
 
@@ -128,11 +128,13 @@ Open, the first three with their figures in `signoff/pending`:
 - The report registers' gated tree has a leaf that drives registers 2.2 mm
   apart, 403.8 ps of clock slew against 150 ps at the typical corner
   (`clocks`).
-- The pre-route capacitance estimate is within 10% of extraction on 50.2% of
-  the long nets against 90% (`rc_fit`). Three estimates were tried: a median
-  scale (50.4%), a least-squares Steiner figure (50.2%) and the global-route
-  estimate (53.5%); coupling is about half of a long net's capacitance and
-  varies with its neighbours, which no length-based estimate predicts.
+- The pre-route capacitance estimate is within 10% of extraction on 50.6% of
+  the long nets against 90% (`rc_fit`). Four estimates were tried: a median
+  scale (50.4%), a least-squares Steiner figure (50.6%), the global-route
+  estimate (53.3%) and a model whose coupling scales with the global route's
+  track use (64.0% on the partition, 48.9% on the held-out top). Coupling is
+  about half of a long net's capacitance and depends on the neighbouring
+  tracks, and even that model on the routed wires reaches only 69.1%.
 - Run T7's hold repair, final stage, GDS and picture ran by hand with the
   Makefile's commands, after a make run had been stopped, and their stage
   keys were written afterwards from the same inputs. A stopped run had also
