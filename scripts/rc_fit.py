@@ -698,13 +698,14 @@ def main():
 
     # Read the routed lengths, the Steiner lengths and the extraction of
     # each database, its nets named apart from the first's by a prefix.
-    routed, steiner, segments = {}, {}, {}
+    routed, steiner = {}, {}
     extraction = Extraction()
     for index, (odb, spef) in enumerate(pairs):
         prefix = f"{index}:" if index else ""
         level = read_level(findings, odb, spef, prefix, f"routed_{index}", args)
-        for table, part in zip((routed, steiner, segments, extraction.nets), level):
-            table.update(part)
+        routed.update(level[0])
+        steiner.update(level[1])
+        extraction.nets.update(level[3])
         if not index:
             first_level = level
     nets = [name for name in routed if name in extraction.nets and sum(routed[name][1].values()) > 0]
