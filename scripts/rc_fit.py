@@ -832,12 +832,12 @@ def main():
     measured = []
     for label, groute, (level_routed, _, level_segments, level_extraction) in levels:
         say(f"reading the global routes of {groute}")
-        session = f"guides_{label.replace(' ', '_')}"
-        text, error = run_openroad(GUIDES_TCL, {"DATABASE": str(groute)}, args.out, session, args.timeout)
+        facts_name = f"guides_{label.replace(' ', '_')}"
+        text, error = run_openroad(GUIDES_TCL, {"DATABASE": str(groute)}, args.out, facts_name, args.timeout)
         if text is None:
             expect(False, f"global routes of {groute}", error)
             findings.stop()
-        grid, guides, unparsed = read_grid(text, f"{session}.txt")
+        grid, guides, unparsed = read_grid(text, f"{facts_name}.txt")
         expect(not unparsed, f"every line of the global routes of {groute} read",
                f"{len(unparsed)} unread, such as {unparsed[0] if unparsed else ''}")
         if not expect(grid is not None, f"{groute} gives its GCell grid and routing layers"):
@@ -850,13 +850,13 @@ def main():
 
         # the flow's own estimates at this stage, with the judged file
         text, error = run_openroad(CHECK_TCL, {"DATABASE": str(groute), "RC_FILE": str(args.output)}, args.out,
-                                   f"stage_{session}", args.timeout)
+                                   f"stage_{facts_name}", args.timeout)
         if text is None:
             expect(False, f"estimate of {groute} with {args.output}", error)
             findings.stop()
         patterns = {key: rf"{key} (\S+) (\S+)" for key in ("PLACEMENT", "GLOBAL", "PINS")}
         patterns["GUIDES"] = r"GUIDES (\d+)"
-        found, unparsed = parse(text, patterns, f"stage_{session}.txt")
+        found, unparsed = parse(text, patterns, f"stage_{facts_name}.txt")
         expect(not unparsed, f"every line of the estimate of {groute} read",
                f"{len(unparsed)} unread, such as {unparsed[0] if unparsed else ''}")
         extracted = {name: level_extraction[name][0] for name in long_nets}
