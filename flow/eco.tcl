@@ -51,10 +51,12 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take up the wires of the nets whose pins changed or moved, and of the
-# nets on the banks' pins. The banks' pins lie off the routing grid, and the
-# router's wrong-way jog to a pin, written with an extension, stops it with
-# DRT-1010 when it reads the wire back.
+# Take up the wires of the nets whose pins changed or moved, and of every
+# net on a block's pin or a port. Those pins lie off the routing grid, and
+# the router's wrong-way jog to such a pin, written with an explicit zero
+# extension, stops it with DRT-1010 when it reads the wire back. In run T7's
+# routed database all 2,739 nets with such a point were on a bank's,
+# partition's or port's pin.
 set touched {}
 foreach net [$block getNets] {
   set name [$net getName]
@@ -70,23 +72,47 @@ foreach net [$block getNets] {
     lappend touched $net
   }
 }
-set banked {}
-foreach name [instances_of $bank_master] {
-  foreach iterm [[$block findInst $name] getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && $net ni $touched && $net ni $banked} {
-      lappend banked $net
+set pinned {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $touched} {
+    continue
+  }
+  set edge [expr {[llength [$net getBTerms]] > 0}]
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set edge 1
     }
   }
-}
-puts "eco: [llength $touched] nets changed or moved, [llength $banked] more on the banks' pins"
-global_route -end_incremental
-foreach net [concat $touched $banked] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {$edge} {
+    lappend pinned $net
   }
 }
-detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
+puts "eco: [llength $touched] nets changed or moved, [llength $pinned] more on blocks' pins and ports"
+global_route -end_incremental
+
+# Route the nets taken up, if anything changed or an antenna is left. The
+# router can leave nets that it rips up on the way broken (DRT-0206, 3,092
+# nets in the first trial of run T8), and then every signal net is routed
+# again on its guides.
+if {[llength $touched] || [check_antennas]} {
+  foreach net [concat $touched $pinned] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  if {[catch {detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1} message]} {
+    puts "eco: routing the changed nets stopped ($message), routing every signal net again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
+  }
+} else {
+  puts "eco: nothing to route"
+  file copy -force $out/7_route_drc.rpt $out/7_eco_drc.rpt
+}
 
 # Repair antennas the new wires left, then fill.
 for {set round 1} {$round <= 3} {incr round} {
