@@ -51,13 +51,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Take up the wires of the nets whose pins changed or moved, and of every
-# net on a block's pin or a port. Those pins lie off the routing grid, and
-# the router's wrong-way jog to such a pin, written with an explicit zero
-# extension, stops it with DRT-1010 when it reads the wire back. In run T7's
-# routed database all 2,739 nets with such a point were on a bank's,
-# partition's or port's pin.
-set touched {}
+# Count the nets whose pins changed or moved.
+set touched 0
 foreach net [$block getNets] {
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
@@ -68,47 +63,26 @@ foreach net [$block getNets] {
       set moved 1
     }
   }
-  if {$moved} {
-    lappend touched $net
-  }
+  incr touched $moved
 }
-set pinned {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $touched} {
-    continue
-  }
-  set edge [expr {[llength [$net getBTerms]] > 0}]
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set edge 1
-    }
-  }
-  if {$edge} {
-    lappend pinned $net
-  }
-}
-puts "eco: [llength $touched] nets changed or moved, [llength $pinned] more on blocks' pins and ports"
+puts "eco: $touched nets changed or moved"
 global_route -end_incremental
 
-# Route the nets taken up, if anything changed or an antenna is left. The
-# router can leave nets that it rips up on the way broken (DRT-0206, 3,092
-# nets in the first trial of run T8), and then every signal net is routed
-# again on its guides.
-if {[llength $touched] || [check_antennas]} {
-  foreach net [concat $touched $pinned] {
-    if {[$net getWire] ne "NULL"} {
+# Route every signal net again on its guides, if anything changed or an
+# antenna is left. Routing only the changed nets fails twice over: the
+# router cannot read back its own wrong-way jogs to the off-grid pins of the
+# banks, the partitions and the ports, written with a zero extension
+# (DRT-1010, on all 2,739 such nets of T7), and with those nets taken up as
+# well it leaves the nets that it rips up on the way broken (DRT-0206, 3,092
+# nets in run T8), after which a second routing in the same session ended
+# with 10,205 markers.
+if {$touched || [check_antennas]} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  if {[catch {detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1} message]} {
-    puts "eco: routing the changed nets stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
-  }
+  detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
 } else {
   puts "eco: nothing to route"
   file copy -force $out/7_route_drc.rpt $out/7_eco_drc.rpt
