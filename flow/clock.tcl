@@ -376,7 +376,11 @@ proc bank_region {x y} {
 
 # Move each clock buffer whose pins lie in more than one bank region to the
 # banks' west edge, whence every region is reached without a detour: a
-# partition has no upright layer over a bank.
+# partition has no upright layer over a bank. A leaf buffer counts only its
+# registers and stays with them, so that the long run into a channel between
+# the banks is its input's: moved to the edge, a leaf drove registers 700 um
+# away in the channel, 150.46 ps of clock slew at the typical corner against
+# 150 ps, and its side of the tree came up to 0.25 ns late (run P8).
 proc unbank_clock_buffers {port} {
   set block [ord::get_db_block]
   set edge [expr {[tcl::mathfunc::min {*}[lmap name [instances_of $::bank_master] {
@@ -390,10 +394,20 @@ proc unbank_clock_buffers {port} {
       if {$own eq "west"} {
         continue
       }
+      set output [[$inst findITerm X] getNet]
+      set nets [list $output]
+      foreach iterm [$output getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && ([[$load getMaster] getName] in $::kit_clock_buffers
+            || [$load findITerm GCLK] ne "NULL")} {
+          lappend nets [[$inst findITerm A] getNet]
+          break
+        }
+      }
       set regions [list $own]
       set total 0.0
       set loads 0
-      foreach iterm [concat [[[$inst findITerm X] getNet] getITerms] [[[$inst findITerm A] getNet] getITerms]] {
+      foreach iterm [concat {*}[lmap net $nets {$net getITerms}]] {
         if {[$iterm getInst] eq $inst} {
           continue
         }
