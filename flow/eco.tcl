@@ -23,25 +23,35 @@ foreach net [$block getNets] {
   dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
 }
 set places [dict create]
+set masters [dict create]
 foreach inst [$block getInsts] {
   dict set places [$inst getName] [$inst getLocation]
+  dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair hold with the delay cells freed, keeping setup, and legalise the
-# new cells among the old, which stay where they are. The margin is small,
-# since the timing here is sign-off's own.
+# Repair setup, then hold with the delay cells freed, and legalise the new
+# and resized cells among the others, which stay where they are. The margins
+# are small, since the timing here is sign-off's own. Setup needs the repair
+# too: a 3 mm path from the timer to the apply flag lost 0.54 ns from global
+# route to extraction in run T9.
+set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 remove_fillers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use $kit_hold
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
 set_dont_use $kit_hold
+puts [format "eco: repaired, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+  [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $places [$inst getName]]} {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -95,7 +105,9 @@ for {set round 1} {$round <= 3} {incr round} {
   if {!$violations} {
     break
   }
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+  # Pass fresh values: the literal 5 once reached the command as
+  # '5o_antenna.rpt]' (STA-0574) after check_antennas had run.
+  repair_antennas $antenna_cell -iterations [format %d 5] -ratio_margin [format %d 30]
   detailed_placement
   check_placement -verbose
   detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
