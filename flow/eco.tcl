@@ -29,12 +29,44 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Buffer the clock pins whose slew at the slow corner is over what sign-off's
+# 150 ps at the typical corner allows: in run P8, 150.46 ps there read 0.195 ns
+# here. A register 0.5 mm from its leaf's others read 154.27 ps in run T10.
+set eco_clock_slew 0.17
+set far [dict create]
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max_rise] > $eco_clock_slew} {
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend far [[$iterm getNet] getName] $iterm
+  }
+}
+set master [[ord::get_db] findMaster $clock_leaf_buffer]
+set index 0
+dict for {name iterms} $far {
+  set x [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {lindex [centre [$iterm getInst]] 0}]] / [llength $iterms]}]
+  set y [expr {[tcl::mathop::+ {*}[lmap iterm $iterms {lindex [centre [$iterm getInst]] 1}]] / [llength $iterms]}]
+  set buffer [odb::dbInst_create $block $master clkbuf_eco_$index]
+  set output [odb::dbNet_create $block clk_eco_$index]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $name]
+  [$buffer findITerm X] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+  $buffer setPlacementStatus PLACED
+  incr index
+}
+puts "eco: $index clock nets buffered for slew"
+
 # Repair setup, then hold with the delay cells freed, and legalise the new
 # and resized cells among the others, which stay where they are. The margins
 # are small, since the timing here is sign-off's own. Setup needs the repair
 # too: a 3 mm path from the timer to the apply flag lost 0.54 ns from global
-# route to extraction in run T9.
-set eco_setup_margin 0.05
+# route to extraction in run T9. Its margin covers the routing that follows,
+# which took 0.06 ns from a repaired +0.050 ns in run T10.
+set eco_setup_margin 0.15
 set eco_hold_margin 0.05
 remove_fillers
 foreach {layer adjustment} $route_adjustments {

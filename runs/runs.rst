@@ -174,3 +174,36 @@ DRC are given from the stage where they are first measured.
      - 0 router, 0 deck
      - 628,018
      - Top: sign-off's corners in the flow, the timer path and a hold repair stage
+   * - T8
+     - ``rds_top``
+     - fbc7da2 to d6e56a6, on T7's placement
+     - final database, not signed off
+     - +0.194 at global route
+     - 0.000
+     - +0.048 at extraction before repair
+     - 0
+     - 10,205 router markers after the repair's second routing
+     - 563,005
+     - Top: the clock as roots balanced on routed wires
+   * - P8
+     - ``rds_part``
+     - d6e56a6
+     - GDS, whole sign-off run (FAIL, clock slew 150.46 ps)
+     - sign-off +1.103
+     - 0.000
+     - sign-off +0.068
+     - 0
+     - 0 router, 0 deck
+     - 519,320
+     - Top: the clock as roots balanced on routed wires
+   * - T9
+     - ``rds_top``
+     - d6e56a6, with P8's views
+     - detailed route, stopped in the hold repair
+     - +0.176 at global route, -0.325 at extraction
+     - -0.410 at extraction
+     - +0.125 at extraction
+     - 0
+     - 0 router
+     - 562,440
+     - Top: the clock as roots balanced on routed wires
