@@ -95,3 +95,86 @@ registers on routed wires, as the top balances its roots. Each pass raised
 the early branches towards the latest, but the latest rose with them, from
 2.348 ns to 2.441 ns in three passes, and the leaf pass after it then spread
 the leaves from 1.992 ns to 2.596 ns with 1,048 buffers. It was not kept.
+
+Run T9 (d6e56a6, with P8's views)
+---------------------------------
+
+The top of the same whole run balanced its groups to within 0.081 ns at
+global route. At sign-off's extraction its routed database then read
+-0.325 ns of setup on a 3 mm path from the timer in the north band above
+partition 2 to the apply flag above partition 0, which had +0.218 ns at
+global route. The hold repair stage repaired hold only, so the run was
+stopped there. The stage now repairs setup first (91e8bb9), and on T9's
+routed database it resized six cells and reached +0.119 ns before routing.
+
+Runs P9 and T10 (7ccd0fb, repair stage at 91e8bb9)
+--------------------------------------------------
+
+The second whole ``make signoff`` from a clean checkout. The clone was
+brought forward to 91e8bb9 while the top was in detailed routing, before the
+hold repair stage ran; only ``flow/eco.tcl`` and documents differ, and no
+earlier stage reads them.
+
+The partition kept its leaf buffers beside the banks with their registers:
+insertion 2.072 ns, skew 0.297 ns in the flow's final report, clock slew
+109.4 ps at the typical corner in sign-off, and a whole sign-off run ended
+``SIGNOFF PASS rds_part: 29 passed``, and 30 with ``--release``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - T10, slow corner
+     - Setup (ns)
+     - Hold (ns)
+     - Top skew (ns)
+   * - global route
+     - +0.073
+     - +0.149
+     - 0.314 (groups 4.192 to 4.486, target 4.373)
+   * - routed, sign-off's extraction
+     - -0.060
+     - +0.122
+     -
+   * - after the repair, before routing
+     - +0.050
+     - +0.122
+     -
+   * - sign-off
+     - -0.010 (one endpoint)
+     - +0.126 (fast corner)
+     - 0.328
+
+Hold no longer collapses between global route and routing: +0.149 ns
+became +0.122 ns, where T7 went from +0.148 ns to -0.152 ns. The flat clock
+check over both levels, on sign-off's extraction, reads::
+
+  group          registers     min     max    mean    skew
+  top                 4317   3.876   4.222   4.057   0.346
+  rds_part           19112   3.675   3.993   3.788   0.317
+  overall            23429   3.675   4.222   3.838   0.547
+  clock_skew: pass slow core_clk skew 0.547 ns within 0.6 ns
+  clock_skew: pass slow core_clk insertion 4.222 ns within 5.1 ns
+  clock_skew: FAIL slow core_clk skew inside u_part0 0.303 ns within 0.3 ns
+  clock_skew: FAIL slow core_clk skew between the top's branches 0.440 ns within 0.3 ns
+
+At the fast corner every item passes (0.210 ns overall, 0.153 ns inside a
+partition, 0.159 ns between the branches). The top's groups came 0.27 ns
+after the partitions' registers at the slow corner for two reasons found on
+the routed database. The partitions' pins see the clock at 1.92 ns with
+sign-off's extraction against 2.30 ns at global route, and the partition's
+slow view gives 2.072 ns of insertion where its registers sit 1.87 ns after
+the pin in the flat timing: the view is written with the SDC's driving cell
+on ``core_clk``, which ``set_input_transition`` does not remove.
+
+Sign-off of T10 failed on two small items::
+
+  fail setup/func/slow_1p08V_125C: -0.010332 ns (at least 0), u_rx10.drop_valid$_DFF_PN0_/Q to u_top_regs.report_cause[7]$_DFF_P_/D; 1 of 9920 endpoints miss
+  fail slew/func/typ_1p20V_25C: 154.27 ps (at most 150), u_top_regs.report_cause[12]$_DFF_P_/CLK; 1 of 4473 pins over
+
+The routing after the repair had taken 0.06 ns from the repaired +0.050 ns,
+and the register with the slow edge stood 0.5 mm from its leaf's other six
+(0.202 ns against 0.152 ns at the slow corner). The repair stage now keeps
+0.15 ns of setup margin and buffers every clock pin over 0.17 ns at the slow
+corner beside its register (8745027). DRC, LVS, equivalence with the cloned
+gates, crossings, IR drop (0.204%) and the levels check passed, and DRC took
+9 minutes of the run, against 62 for T7.
