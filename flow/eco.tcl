@@ -29,9 +29,25 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# Repair setup, then hold with the delay cells freed, and legalise the new
+# and resized cells among the others, which stay where they are. The margins
+# are small, since the timing here is sign-off's own. Setup needs the repair
+# too: a 3 mm path from the timer to the apply flag lost 0.54 ns from global
+# route to extraction in run T9. Its margin covers the routing that follows,
+# which took 0.06 ns from a repaired +0.050 ns in run T10.
+set eco_setup_margin 0.15
+set eco_hold_margin 0.05
+remove_fillers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
 # Buffer the clock pins whose slew at the slow corner is over what sign-off's
 # 150 ps at the typical corner allows: in run P8, 150.46 ps there read 0.195 ns
 # here. A register 0.5 mm from its leaf's others read 154.27 ps in run T10.
+# The buffers come after the incremental global route starts, or their nets
+# get no guides and stay open (run T11).
 set eco_clock_slew 0.17
 set far [dict create]
 foreach pin [all_registers -clock_pins] {
@@ -60,19 +76,7 @@ dict for {name iterms} $far {
 }
 puts "eco: $index clock nets buffered for slew"
 
-# Repair setup, then hold with the delay cells freed, and legalise the new
-# and resized cells among the others, which stay where they are. The margins
-# are small, since the timing here is sign-off's own. Setup needs the repair
-# too: a 3 mm path from the timer to the apply flag lost 0.54 ns from global
-# route to extraction in run T9. Its margin covers the routing that follows,
-# which took 0.06 ns from a repaired +0.050 ns in run T10.
-set eco_setup_margin 0.15
-set eco_hold_margin 0.05
-remove_fillers
-foreach {layer adjustment} $route_adjustments {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
+# repairs
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use $kit_hold
 repair_timing -hold -hold_margin $eco_hold_margin -repair_tns 100
