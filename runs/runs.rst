@@ -207,3 +207,36 @@ DRC are given from the stage where they are first measured.
      - 0 router
      - 562,440
      - Top: the clock as roots balanced on routed wires
+   * - P9
+     - ``rds_part``
+     - 7ccd0fb
+     - GDS, whole sign-off run (PASS)
+     - sign-off +1.016
+     - 0.000
+     - sign-off +0.034
+     - 0
+     - 0 router, 0 deck
+     - 518,995
+     - Top: the clock as roots balanced on routed wires
+   * - T10
+     - ``rds_top``
+     - 7ccd0fb, repair stage 91e8bb9
+     - GDS, whole sign-off run (FAIL, setup -0.010 on one endpoint, clock slew 154.27 ps)
+     - +0.073 at global route (sign-off -0.010)
+     - 0.000 (sign-off -0.010)
+     - +0.149 at global route (sign-off +0.126)
+     - 0
+     - 0 router, 0 deck
+     - 560,367
+     - Top: the clock as roots balanced on routed wires
+   * - T11
+     - ``rds_top``
+     - T10 from its routed database, repair stage 8745027
+     - GDS, whole sign-off run (FAIL, the repair's clock net open)
+     - sign-off met
+     - 0.000
+     - met
+     - 0
+     - 1 open net
+     - 560,396
+     - Top: the clock as roots balanced on routed wires
