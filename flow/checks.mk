@@ -18,7 +18,10 @@ STAGE_MARGINS_ARGS ?=
   four-state-synth four-state-synth-rds_part four-state-synth-rds_top clock-skew flat-timing partition-area \
   rc-fit rc-check stage-margins test-checks
 
-checks: scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check stage-margins
+# Run every check before failing, so that one miss hides no other.
+CHECKS = scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check stage-margins
+checks:
+	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
 # scan chains of each level, shifted in Icarus
 scan-shift: scan-shift-rds_part scan-shift-rds_top

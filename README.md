@@ -10,41 +10,46 @@ as two levels: `rds_top` with four copies of the hardened partition
 
 ![Routed top level](runs/pictures/rds_top_routed.png)
 
-The picture is the routed top (run T7), with the four partitions as blocks,
-the receivers in the north band and the reorder banks in the south band.
+The picture is the routed top of run T12, with the four partitions as blocks,
+the receivers in the north band and the reorder banks in the south band. The
+clock's trunk, roots and chains as the clock-tree stage built them are in
+`runs/pictures/rds_top_clock.png`.
+
+**Release 1.0.** The figures below come from one whole `make signoff` of
+commit c74d663 from a clean checkout at eight threads (runs P10 and T12).
+SIGNOFF_SENTENCE
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Timing is at the slow
-corner (1.08 V, 125 C) with 5% derates, scan flops, clock gates and 0.25 ns
-of uncertainty, and hold is met at every corner. The RTL is frozen from
-commit a2e20cd, and the die length with it. The design is not signed off:
-the partition's whole sign-off run ends SIGNOFF PASS, and the top's ends
-SIGNOFF OPEN on one clock-slew item (see Status).
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates, scan flops,
+clock gates and 0.25 ns of uncertainty, and hold at every corner. The RTL is
+frozen from commit a2e20cd, and the die with it. Every figure is from runs P10
+and T12 of commit c74d663 unless a row names another.
 
-| Target | Limit | Measured | Run, commit |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 133.6 MHz (7.485 ns) | setup +0.839 ns in sign-off, met in both modes at every corner | P7, 1e4d7ec |
-| Core clock, top | 133.6 MHz (7.485 ns) | setup +0.074 ns in sign-off, met in both modes at every corner; +0.074 ns in flat timing | T7, bf98d90 and 24656f3 |
-| Hold, partition | no negative slack | +0.050 ns at the fast corner in sign-off | P7, 1e4d7ec |
-| Hold, top | no negative slack | +0.038 ns at the fast corner in sign-off; +0.038 ns in flat timing | T7, bf98d90 and 24656f3 |
-| Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, a2e20cd |
-| Latency, first input word to first output word | 170 cycles | 162 cycles (`bench_latency_cycles`) | bench workload, a2e20cd |
-| Partition cells | 13,978 planned at N = 12 (first estimate 16,000) | 13,978 at synthesis, 20,304 placed, 23,265 routed | P7, 1e4d7ec |
-| Top's own cells | 15,180 planned (first estimate 12,000) | 15,180 at synthesis, 21,780 placed, 28,170 routed | T7, bf98d90 and 24656f3 |
-| Partition utilisation | 52% | 52.19% at the floorplan, 60.55% routed | `scripts/partition_area.py` on P7 and T7 |
-| Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py` on T7 |
-| Die | 1,280 um high, 5:1 | 6,413.36 by 1,280 um (8,209,101 um2), fixed at RTL freeze | a2e20cd |
-| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | 1.024 ns slow, 0.673 ns fast; 0.305 ns inside a partition, 1.024 ns between the top's branches | `scripts/clock_skew.py` on T7 and P7 |
-| Insertion delay, flat | 5.1 ns | 5.388 ns slow, 2.572 ns fast | `scripts/clock_skew.py` on T7 and P7 |
-| Static IR drop | 1.5% partition, 1.0% top | partition 0.137%, top 0.609% (7.31 mV) | sign-off, P7 and T7 |
-| DRC and LVS | no marker | partition 0 markers, LVS passes; top 0 markers, LVS passes | sign-off, P7 and T7 |
-| Scan shift through every chain | every chain shifts | passes at both levels | `scripts/scan_shift.py` on T7 and P7 |
-| No control output unknown after reset | none | passes at both levels, synthesised and routed | `scripts/four_state.py` on T7 and P7 |
-| Stage margins | every endpoint that meets a stage's written setup margin meets setup once routed | no miss at placement (2.45 ns), clock tree (0.55 ns) or global route (0.7 ns), both modes | `scripts/stage_margins.py` on P7 and T7 |
-| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 50.6% at placement, 64.0% at global route with a density model (top held out: 48.9%) | `scripts/rc_fit.py` on P7 and T7 |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) | signoff mutants, a2e20cd |
-| Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | signoff coverage, a2e20cd |
+| Core clock, partition | 133.6 MHz (7.485 ns) | setup +1.016 ns, met in both modes at every corner | sign-off, P10 |
+| Core clock, top | 133.6 MHz (7.485 ns) | setup T_SETUP ns, met in both modes at every corner; FLAT_SETUP ns in flat timing | sign-off and `scripts/flat_timing.py`, T12 |
+| Ring clock | 20 MHz, 1.0 ns setup uncertainty | met in sign-off | sign-off, T12 |
+| Scan shift | 20 MHz | setup +3.803 ns (partition) and T_SHIFT ns (top) at the slow corner; every chain shifts | sign-off and `scripts/scan_shift.py`, P10 and T12 |
+| Hold | no negative slack, 50 ps uncertainty | partition +0.034 ns, top T_HOLD ns, at the fast corner; FLAT_HOLD ns in flat timing | sign-off and `scripts/flat_timing.py` |
+| Port budgets | input 3.3 ns, output 3.8 ns, ring ports 22 ns | in both modes' constraints; sign-off's sdc and constrained checks pass | sign-off, P10 and T12 |
+| Modes | functional and scan shift, full scan, clock gating | every one of 23,585 flops on one of nine chains; clock gates with a test enable | `scripts/scan_shift.py`, T12 |
+| Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, sign-off of T12 |
+| Latency, first input word to first output word | 170 cycles | 162 cycles (`bench_latency_cycles`) | bench workload, sign-off of T12 |
+| Placed cells, SRAMs | about 76,000, 16 SRAMs | 71,092 at synthesis (13,978 a partition, 15,180 the top's own), 118,553 placed and routed (22,940 a partition, T_PLACED the top's own); 16 SRAMs | sign-off, P10 and T12 |
+| Partition utilisation | 52% | 52.19% at the floorplan, 60.04% routed | `scripts/partition_area.py`, sign-off of P10 |
+| Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py`, T12 |
+| Die | 1,280 um high, 5:1, fixed at RTL freeze | 6,413.36 by 1,280 um (8,209,101 um2), the locked goal | sign-off's goals, T12 |
+| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | SKEW_ROW | `scripts/clock_skew.py`, T12 with P10 |
+| Insertion delay, flat | 5.1 ns | INS_ROW | `scripts/clock_skew.py`, T12 with P10 |
+| Static IR drop | 2.5% per rail, 1.5% partition, 1.0% top | partition 0.111% (1.34 mV), top T_IR | sign-off, P10 and T12 |
+| Max transition | 1.5 ns data, 0.6 ns clock; 150 ps clock at the typical corner in sign-off | met; clock slew 109.4 ps (partition) and T_SLEW ps (top) at the typical corner | sign-off, P10 and T12 |
+| DRC and LVS | no marker | 0 markers, LVS passes, at both levels | sign-off, P10 and T12 |
+| Stage margins | every endpoint that meets a stage's written setup margin meets setup once routed | MARGIN_ROW | `scripts/stage_margins.py`, P10 and T12 |
+| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | RC_ROW | `scripts/rc_fit.py` |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) at the top | sign-off, T12 |
+| Coverage | 90% lines and branches | T_COVERAGE | sign-off, T12 |
 
 ## Building and testing
 
