@@ -240,3 +240,25 @@ DRC are given from the stage where they are first measured.
      - 1 open net
      - 560,396
      - Top: the clock as roots balanced on routed wires
+   * - P10
+     - ``rds_part``
+     - 8745027, brought forward to ae4beeb
+     - GDS, whole sign-off run (PASS)
+     - sign-off +1.016
+     - 0.000
+     - sign-off +0.034
+     - 0
+     - 0 router, 0 deck
+     - 518,995
+     - Top: the clock as roots balanced on routed wires
+   * - T12
+     - ``rds_top``
+     - 8745027, brought forward to ae4beeb
+     - GDS, whole sign-off run (PASS)
+     - +0.073 at global route (sign-off +0.083)
+     - 0.000
+     - +0.149 at global route (sign-off +0.125)
+     - 0
+     - 0 router, 0 deck
+     - 560,396
+     - Top: the clock as roots balanced on routed wires

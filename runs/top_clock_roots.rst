@@ -178,3 +178,85 @@ and the register with the slow edge stood 0.5 mm from its leaf's other six
 corner beside its register (8745027). DRC, LVS, equivalence with the cloned
 gates, crossings, IR drop (0.204%) and the levels check passed, and DRC took
 9 minutes of the run, against 62 for T7.
+
+Run T11 (T10's routed database, repair stage 8745027)
+-----------------------------------------------------
+
+The repair stage ran again on T10's routed database with the new margin and
+the slew buffering. It buffered one clock pin and repaired setup from
+-0.060 ns to +0.110 ns, and sign-off's setup and clock checks then passed.
+The new buffer's net had been made before the incremental global route
+started, so it had no guides and stayed open::
+
+  fail opens: 1 of 26923 signal nets open: clk_eco_0 (clkbuf_eco_0/X on Metal1 at 1727.930 1191.610 um does not reach u_top_regs.report_cause[12]$_DFF_P_/CLK)
+
+The buffers are now made after the incremental route starts (c74d663).
+
+Runs P10 and T12 (8745027, brought forward to ae4beeb)
+------------------------------------------------------
+
+The third whole ``make signoff`` from a clean checkout, at eight threads. The
+clone was brought forward while it ran, each time before the changed file was
+read: the repair stage (c74d663) while the top was in the clock-tree stage,
+the pending list (c74d663) before the top's sign-off, and the design checks'
+make target (ae4beeb) before the checks. The partition's final DEF and the
+top's stage reports through detailed routing are byte for byte those of P9
+and T10, as a fixed thread count should give.
+
+The clock-tree stage's table of group roots at global route (target
+4.373 ns, slow corner)::
+
+  north_0   groups   8 registers   572 mean 4.321 to 4.424
+  north_1   groups   8 registers   645 mean 4.308 to 4.398
+  north_2   groups   8 registers   654 mean 4.317 to 4.443
+  north_3   groups   8 registers   582 mean 4.342 to 4.438
+  south_0   groups  99 registers   842 mean 4.288 to 4.450
+  south_1   groups  11 registers   418 mean 4.302 to 4.436
+  south_2   groups  13 registers   441 mean 4.308 to 4.443
+  west      groups   5 registers   163 mean 4.340 to 4.440
+  bank      groups   4 registers     4 mean 3.233 to 3.399
+
+The repair stage buffered one clock pin and repaired setup from -0.060 ns to
++0.110 ns, and routed every signal net again with 0 markers and, after three
+rounds, 0 antenna violations. The stage-margins check read every endpoint
+of both levels (loss is the stage's slack less the routed one, in ns; near
+counts the endpoints under 1.0 ns)::
+
+  level     mode   stage     margin  matched  median     p99  near   worst misses
+  rds_part  func   6_groute    0.70    10621  -0.031  +0.055    22  -0.229      0
+  rds_top   func   4_place     2.45    11305  +0.112  +1.715   108  +1.019      0
+  rds_top   func   5_cts       0.55    11319  -0.004  +0.648   221  +0.492      0
+  rds_top   func   6_groute    0.70    11323  -0.029  +0.215   145  +0.614      0
+  stage_margins: PASS (12 stage and mode comparisons, no miss)
+
+The endpoint dumps give the movement of the
+final run's top from global route to sign-off's extraction: setup +0.073 ns
+to +0.083 ns in sign-off, hold +0.149 ns to +0.125 ns. The stage-margins check passed
+on every stage and mode at both levels. Flat timing over both levels passed
+in both modes at both corners (setup +0.085 ns, hold +0.034 ns), and the flat
+clock check read::
+
+  top                 4317   3.871   4.221   4.059   0.350
+  rds_part           19112   3.681   3.991   3.790   0.310
+  overall            23429   3.681   4.221   3.840   0.541
+  clock_skew: pass slow core_clk skew 0.541 ns within 0.6 ns
+  clock_skew: pass slow core_clk insertion 4.221 ns within 5.1 ns
+  clock_skew: FAIL slow core_clk skew inside u_part0 0.303 ns within 0.3 ns
+  clock_skew: FAIL slow core_clk skew between the top's branches 0.434 ns within 0.3 ns
+
+Sign-off of T12 passed every check that the design answers, with setup
++0.083 ns, hold +0.125 ns at the fast corner, clock slew 98.0 ps at the
+typical corner, IR drop 0.203%, 0 DRC markers and LVS clean. Its first
+``--release`` run failed only on ``record``, because the figures of run T7
+were still the recorded ones::
+
+  fail power_mw: 129.84, recorded as 167.7 (within 3.35)
+  SIGNOFF FAIL rds_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
+
+TOP_RECORD_AND_RELEASE
+
+What stays open is in the README's Status: the skew's shares at the slow
+corner, and the two causes found for the top's offset from the partitions,
+the partition's view with the SDC's driving cell and the trunk's routed delay
+under its estimate. Neither was changed in this run, since each changes
+every top stage.

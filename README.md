@@ -16,40 +16,43 @@ clock's trunk, roots and chains as the clock-tree stage built them are in
 `runs/pictures/rds_top_clock.png`.
 
 **Release 1.0.** The figures below come from one whole `make signoff` of
-commit c74d663 from a clean checkout at eight threads (runs P10 and T12).
-SIGNOFF_SENTENCE
+commit ae4beeb from a clean checkout at eight threads (runs P10 and T12).
+Both levels are signed off: the partition's and the top's sign-off runs end
+SIGNOFF PASS, and so do their `--release` runs. Two of the project's own
+targets stay open, the skew's shares at the slow corner and the pre-route
+capacitance correlation (see Status).
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates, scan flops,
 clock gates and 0.25 ns of uncertainty, and hold at every corner. The RTL is
 frozen from commit a2e20cd, and the die with it. Every figure is from runs P10
-and T12 of commit c74d663 unless a row names another.
+and T12 of commit ae4beeb unless a row names another.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Core clock, partition | 133.6 MHz (7.485 ns) | setup +1.016 ns, met in both modes at every corner | sign-off, P10 |
-| Core clock, top | 133.6 MHz (7.485 ns) | setup T_SETUP ns, met in both modes at every corner; FLAT_SETUP ns in flat timing | sign-off and `scripts/flat_timing.py`, T12 |
+| Core clock, top | 133.6 MHz (7.485 ns) | setup +0.083 ns, met in both modes at every corner; +0.085 ns in flat timing | sign-off and `scripts/flat_timing.py`, T12 |
 | Ring clock | 20 MHz, 1.0 ns setup uncertainty | met in sign-off | sign-off, T12 |
-| Scan shift | 20 MHz | setup +3.803 ns (partition) and T_SHIFT ns (top) at the slow corner; every chain shifts | sign-off and `scripts/scan_shift.py`, P10 and T12 |
-| Hold | no negative slack, 50 ps uncertainty | partition +0.034 ns, top T_HOLD ns, at the fast corner; FLAT_HOLD ns in flat timing | sign-off and `scripts/flat_timing.py` |
+| Scan shift | 20 MHz | setup +3.803 ns (partition) and +2.569 ns (top) at the slow corner; every chain shifts | sign-off and `scripts/scan_shift.py`, P10 and T12 |
+| Hold | no negative slack, 50 ps uncertainty | partition +0.034 ns, top +0.125 ns, at the fast corner; +0.034 ns in flat timing | sign-off and `scripts/flat_timing.py` |
 | Port budgets | input 3.3 ns, output 3.8 ns, ring ports 22 ns | in both modes' constraints; sign-off's sdc and constrained checks pass | sign-off, P10 and T12 |
 | Modes | functional and scan shift, full scan, clock gating | every one of 23,585 flops on one of nine chains; clock gates with a test enable | `scripts/scan_shift.py`, T12 |
 | Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, sign-off of T12 |
 | Latency, first input word to first output word | 170 cycles | 162 cycles (`bench_latency_cycles`) | bench workload, sign-off of T12 |
-| Placed cells, SRAMs | about 76,000, 16 SRAMs | 71,092 at synthesis (13,978 a partition, 15,180 the top's own), 118,553 placed and routed (22,940 a partition, T_PLACED the top's own); 16 SRAMs | sign-off, P10 and T12 |
+| Placed cells, SRAMs | about 76,000, 16 SRAMs | 71,092 at synthesis (13,978 a partition, 15,180 the top's own), 118,554 placed and routed (22,940 a partition, 26,794 the top's own); 16 SRAMs | sign-off, P10 and T12 |
 | Partition utilisation | 52% | 52.19% at the floorplan, 60.04% routed | `scripts/partition_area.py`, sign-off of P10 |
 | Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py`, T12 |
 | Die | 1,280 um high, 5:1, fixed at RTL freeze | 6,413.36 by 1,280 um (8,209,101 um2), the locked goal | sign-off's goals, T12 |
-| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | SKEW_ROW | `scripts/clock_skew.py`, T12 with P10 |
-| Insertion delay, flat | 5.1 ns | INS_ROW | `scripts/clock_skew.py`, T12 with P10 |
-| Static IR drop | 2.5% per rail, 1.5% partition, 1.0% top | partition 0.111% (1.34 mV), top T_IR | sign-off, P10 and T12 |
-| Max transition | 1.5 ns data, 0.6 ns clock; 150 ps clock at the typical corner in sign-off | met; clock slew 109.4 ps (partition) and T_SLEW ps (top) at the typical corner | sign-off, P10 and T12 |
+| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | 0.541 ns slow, 0.218 ns fast; shares at the slow corner 0.303 ns inside a partition and 0.434 ns between the top's branches (open) | `scripts/clock_skew.py`, T12 with P10 |
+| Insertion delay, flat | 5.1 ns | 4.221 ns slow, 1.807 ns fast | `scripts/clock_skew.py`, T12 with P10 |
+| Static IR drop | 2.5% per rail, 1.5% partition, 1.0% top | partition 0.111% (1.34 mV), top 0.203% (2.43 mV) | sign-off, P10 and T12 |
+| Max transition | 1.5 ns data, 0.6 ns clock; 150 ps clock at the typical corner in sign-off | met; clock slew 109.4 ps (partition) and 98.0 ps (top) at the typical corner | sign-off, P10 and T12 |
 | DRC and LVS | no marker | 0 markers, LVS passes, at both levels | sign-off, P10 and T12 |
-| Stage margins | every endpoint that meets a stage's written setup margin meets setup once routed | MARGIN_ROW | `scripts/stage_margins.py`, P10 and T12 |
-| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | RC_ROW | `scripts/rc_fit.py` |
+| Stage margins | every endpoint that meets a stage's written setup margin meets setup once routed | no miss at placement (2.45 ns), clock tree (0.55 ns) or global route (0.7 ns), both modes, both levels | `scripts/stage_margins.py`, P10 and T12 |
+| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 52.5% at placement on P10 (open); 64.0% at global route with a density model on P7, 48.9% on the held-out top T7 | `scripts/rc_fit.py` |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) at the top | sign-off, T12 |
-| Coverage | 90% lines and branches | T_COVERAGE | sign-off, T12 |
+| Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | sign-off, T12 |
 
 ## Building and testing
 
@@ -60,7 +63,7 @@ uses. It runs the model's directed checks, `signoff run` with
 its test (`make test-units`), the partition's flow through placement with its
 constraint, macro, supply and floorplan checks, the flow checks' own tests,
 and `signoff run --early` on both levels. On a clean clone with an empty home
-it took 5.7 minutes at four threads (commit a5b5750).
+it took 7.4 minutes at four threads (commit ae4beeb).
 
 `make rds_part` and `make rds_top` carry each level to GDS, the top through a
 last hold repair on its routed database (`flow/eco.tcl`). `make signoff`
@@ -145,80 +148,84 @@ folder, and a second run with unchanged inputs did nothing.
 
 ## Status
 
-Figures and verdicts below come from commit 24656f3 and the runs named; the
-partition's database is that of run P7, which the build at bf98d90 rebuilt
-with the same DEF.
+Figures and verdicts below come from commit ae4beeb and runs P10 and T12.
+Both levels are signed off, and two of the project's own targets are open.
 
 Closed:
-- Specification, interface specification and design review table, with every
-  review case covered by a named testbench run. Reference model and ten
-  generated cases, twelve testbench runs passing on the RTL of both levels,
-  coverage and mutants in CI.
+- Specification, interface specification, integration guide and design
+  review table, with every review case covered by a named run. Reference
+  model and ten generated cases, twelve testbench runs passing on the RTL of
+  both levels, the top node's unit bench, coverage and mutants in CI.
 - RTL freeze at a2e20cd (see the specification, Budgets, RTL freeze), with
-  the die fixed at 6,413.36 by 1,280 um, 8,209,101 um2.
-- The partition signs off: a whole `signoff run` of its routed database ends
-  SIGNOFF PASS (29 checks), and `runs/signoff.csv` holds its recorded
-  figures.
-- The top is routed to GDS with stitched scan (eight core chains through the
-  four partitions and one ring chain), the planned trunk and branches, a last
-  hold repair on the routed database, and the partition's views written one
-  corner a session. Its whole `signoff run` (run T7, 66 minutes, most of
-  them in DRC) ends SIGNOFF OPEN: 29 checks pass and only `clocks` is open
-  (below), and `runs/signoff.csv` holds its recorded figures.
-- Every setup and hold check of both levels passes in sign-off, and flat
-  timing across the hierarchy passes in both modes at the slow and fast
-  corners.
-- The project's own checks ran on the final result: scan shift through every
-  chain and the four-state check pass at both levels, partition area and
-  channels pass, and each check has a test that feeds it broken inputs
-  (`make test-checks`).
-- The wire RC table fitted from the partition's extraction is read by every
-  stage, with sign-off's corner scaling, and the stage margins are derived in
-  the specification (Budgets, Stage margins) from every endpoint's slack of
-  runs P7 and T7. The repair margins are set in the flow, and the written
-  ones are held by `make stage-margins`, which passes on P7 and T7.
-- `make signoff` rebuilds every level and runs `signoff` on the partition,
-  then on the top, then the project's checks. Its commands were run one by
-  one on this database; the target itself has not run whole in one go.
+  the die fixed at 6,413.36 by 1,280 um, 8,209,101 um2, the locked goal at
+  both levels.
+- One whole `make signoff` from a clean checkout (runs P10 and T12): every
+  level from RTL to GDS, both levels' sign-off with their figures recorded in
+  `runs/signoff.csv`, the hand-off views and the project's checks. The
+  partition ends SIGNOFF PASS (29 checks) and the top SIGNOFF PASS (CHECKS_T
+  checks), and both pass with `--release`.
+- The top's clock is built as the specification's Clock distribution section
+  gives it: a trunk of placed buffers with double width and spacing, a root
+  for each region at its branch's end, clock gates cloned by region, and
+  delay chains balanced at the roots only, on global routes redone after each
+  change. Over both levels the flat skew is 0.541 ns at the slow corner and
+  the insertion delay 4.221 ns, against 1.024 ns and 5.388 ns in run T7.
+- Hold no longer collapses after routing: the top went from +0.149 ns at
+  global route to +0.122 ns at sign-off's extraction, where T7 went from
+  +0.148 ns to -0.152 ns.
+- The routed top's last violations are repaired by a scripted stage
+  (`flow/eco.tcl`): clock pins over the slew limit get a buffer beside their
+  register, then setup and hold are repaired at sign-off's extraction.
+- Setup and hold pass in sign-off at every corner and in both modes at both
+  levels, and flat timing across the hierarchy passes in both modes at the
+  slow and fast corners.
+- The stage margins for placement, clock tree and global route are derived
+  from every endpoint's slack in the specification (Budgets, Stage margins),
+  and `make stage-margins` passes on the final run at both levels.
+- Scan shift, the four-state check and the partition area and channels pass
+  on the final run, and each of the project's checks has a test that feeds it
+  broken inputs (`make test-checks`).
 
-Open, the first three with their figures in `signoff/pending`:
-- The skew over both levels is 1.024 ns at the slow corner against 0.6 ns,
-  and the insertion delay 5.388 ns against 5.1 ns (`clock_skew`). The
-  partition is 0.305 ns against its 0.3 ns share; the top's branches spread
-  1.024 ns, because its region chains and the taps of late clock gates come
-  out late on routed wires.
-- The report registers' gated tree has a leaf that drives registers 2.2 mm
-  apart, 403.8 ps of clock slew against 150 ps at the typical corner
-  (`clocks`).
-- The pre-route capacitance estimate is within 10% of extraction on 50.6% of
-  the long nets against 90% (`rc_fit`). Four estimates were tried: a median
-  scale (50.4%), a least-squares Steiner figure (50.6%), the global-route
-  estimate (53.3%) and a model whose coupling scales with the global route's
-  track use (64.0% on the partition, 48.9% on the held-out top). Coupling is
-  about half of a long net's capacitance and depends on the neighbouring
-  tracks, and even that model on the routed wires reaches only 69.1%.
-- Run T7's hold repair, final stage, GDS and picture ran by hand with the
-  Makefile's commands, after a make run had been stopped, and their stage
-  keys were written afterwards from the same inputs. A stopped run had also
-  regenerated the kit's cell lists with unchanged content, which re-ran the
-  partition's early stages; they reproduced the partition's DEF exactly.
+Open, the first two with their figures in `signoff/pending`:
+- The specification's shares of the skew miss at the slow corner, though the
+  0.6 ns total is met: 0.303 ns inside each partition against 0.3 ns, and
+  0.434 ns between the top's branches against 0.3 ns (`clock_skew`). The
+  top's registers spread 0.350 ns and sit 0.27 ns after the partitions'
+  registers. The partition's slow view counts the SDC's driving cell on
+  `core_clk` (2.072 ns of insertion against 1.87 ns in context), because
+  `flow/views.tcl` sets only an input transition, and the trunk reaches the
+  partitions' pins 0.38 ns sooner on routed wires than at global route, where
+  the top is balanced. Clearing the driving cell in the views, as
+  `flow/handoff.tcl` does, is the next step; it was found during the final
+  run and changes every top stage. The partition's latest registers stand in
+  the channels between its banks. Balancing the partition's branches on
+  routed wires was tried and not kept (run record, the clock as roots).
+- The pre-route capacitance estimate is within 10% of extraction on 52.5%
+  of the long nets against 90% (`rc_fit`). Four estimates were tried: a
+  median scale, a least-squares Steiner figure, the global-route estimate
+  and a model whose coupling scales with the global route's track use (64.0%
+  on the partition, 48.9% on the held-out top). Coupling is about half of a
+  long net's capacitance and depends on the neighbouring tracks.
+- The routed repair routes every signal net again whenever it changes
+  anything. Routing only the changed nets and those on the off-grid pins of
+  the banks, partitions and ports clears DRT-1010, but the router then left
+  3,092 ripped-up nets broken (DRT-0206, run T8).
+- The banks are clocked 0.37 to 0.54 ns ahead of the registers, not 0.6 ns:
+  each hangs on the free-running net nearest its target at the placement
+  estimate, and the routed passes do not include them. Their paths meet
+  timing in sign-off.
+- The partition's timing views and the hand-off's partition models carry
+  the driving cell's effect on `core_clk` (see the first item).
 - Two mutants survive: `new_valid` of a sort chain and `lnk_valid` of a
   receiver without their reset. Each reloads from reset registers in the
   clock edges that the reset synchronisers guarantee, so no test within the
   specification can show them.
-- The refused status of a boundary write during a pending apply cannot be
-  reached at the specified ring clock, because the next access arrives after
-  the window start that carries the apply out, so the `ring` run requires
-  status OK there. The top node's unit bench (`make test-units`, called last
-  by `make verify`) reaches the refused status and has one failing case, a
-  listed miss: a boundary write in the cycle after the apply request is
-  passed on unrefused, because the pending flag rises only in the third
-  cycle after the node takes the request. The chain carries one access at a
-  time, so no access on the chip can follow that closely. The case stays in
-  the bench and is listed with its reason in `tests/unit_misses`, which the
-  bench script reads: it fails on any other failed case, and on a listed case
-  that passes or is not run.
-- The top's own logic is 15,180 cells at synthesis against the 12,000 first
-  estimated, because of the 96 error counters, the two stages on the lock
-  path and the keeping of every register apart.
+- The top node's unit bench has one listed miss (`tests/unit_misses`): a
+  boundary write in the cycle after an apply request is passed on unrefused,
+  because the pending flag rises only in the third cycle after the node takes
+  the request. The chain carries one access at a time, so no access on the
+  chip can follow that closely, and the `ring` run checks the specified
+  outcome at the specified ring clock.
+- The final run's clone was brought forward three times while it ran, each
+  time before the changed file was read (run record, the clock as roots).
 - No locked limit was found to misstate the requirements.
