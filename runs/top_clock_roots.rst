@@ -253,7 +253,16 @@ were still the recorded ones::
   fail power_mw: 129.84, recorded as 167.7 (within 3.35)
   SIGNOFF FAIL rds_top (not signed off): 30 passed; failed: record; not applicable: frozen, rebuilt, faults
 
-TOP_RECORD_AND_RELEASE
+The whole run then recorded T12's figures, ``SIGNOFF PASS rds_top: 30
+passed``, and a second ``--release`` run ended::
+
+  SIGNOFF PASS rds_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's sign-off in the whole run took 68 minutes, 67 of them in DRC with
+the decks split one thread each, against 9 minutes in the ``--release`` runs,
+where the decks ran tiled on two threads. The whole run took 150 minutes and
+ended with make's error status for the two open checks, the skew's shares and
+the RC correlation, after writing the hand-off views of both levels.
 
 What stays open is in the README's Status: the skew's shares at the slow
 corner, and the two causes found for the top's offset from the partitions,

@@ -162,8 +162,11 @@ Closed:
 - One whole `make signoff` from a clean checkout (runs P10 and T12): every
   level from RTL to GDS, both levels' sign-off with their figures recorded in
   `runs/signoff.csv`, the hand-off views and the project's checks. The
-  partition ends SIGNOFF PASS (29 checks) and the top SIGNOFF PASS (CHECKS_T
-  checks), and both pass with `--release`.
+  partition ends SIGNOFF PASS (29 checks) and the top SIGNOFF PASS (30
+  checks), and both end SIGNOFF PASS with `--release` (the partition's on
+  P9, whose final DEF P10 repeats byte for byte). The whole run took 150
+  minutes and ended with make's error status for the two open checks below;
+  it wrote the hand-off views of both levels.
 - The top's clock is built as the specification's Clock distribution section
   gives it: a trunk of placed buffers with double width and spacing, a root
   for each region at its branch's end, clock gates cloned by region, and
