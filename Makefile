@@ -87,7 +87,8 @@ build/$(1)/4_place.odb: build/$(1)/4_place.key
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/place.tcl > build/$(1)/place.log
 	@cat build/$(1)/4_place.rpt
 
-build/$(1)/5_cts.key: build/$(1)/4_place.odb flow/cts.tcl flow/clock.tcl flow/$(1)/clock.tcl $(COMMON) \
+build/$(1)/5_cts.key: build/$(1)/4_place.odb flow/cts.tcl flow/clock.tcl flow/$(1)/clock.tcl \
+  $(wildcard flow/$(1)/clock_procs.tcl) $(COMMON) \
   flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
 build/$(1)/5_cts.odb: build/$(1)/5_cts.key
 	@echo "== $(1): clock tree and timing repair"
@@ -108,10 +109,11 @@ build/$(1)/7_route.odb: build/$(1)/7_route.key
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/route.tcl > build/$(1)/route.log
 	@cat build/$(1)/7_route.rpt
 
-build/$(1)/7_eco.key: build/$(1)/7_route.odb flow/eco.tcl flow/scale_spef.py $(COMMON) \
+build/$(1)/7_eco.key: build/$(1)/7_route.odb flow/eco.tcl flow/scale_spef.py flow/clock.tcl \
+  $(wildcard flow/$(1)/clock_procs.tcl) $(COMMON) \
   flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
 build/$(1)/7_eco.odb: build/$(1)/7_eco.key
-	@echo "== $(1): hold repair on the routed database"
+	@echo "== $(1): clock balance and timing repair on the routed database"
 	LEVEL=$(1) OUT=build/$(1) PYTHON=$(PYTHON) $(OPENROAD) flow/eco.tcl > build/$(1)/eco.log
 	@cat build/$(1)/7_eco.rpt
 
@@ -164,9 +166,9 @@ build/$(1)/scan.ok: build/$(1)/scan.key
 	touch $$@
 endef
 
-# The top's routed database gets a last hold repair at sign-off's extraction;
-# the partition closes without one.
-FINAL_FROM_rds_part := 7_route
+# Each level's routed database gets a last repair at sign-off's extraction,
+# where its clock is balanced on the extracted wires.
+FINAL_FROM_rds_part := 7_eco
 FINAL_FROM_rds_top := 7_eco
 
 PART_VIEW_FILES := $(PART_VIEWS)/rds_part.lef $(foreach corner,slow typ fast,$(PART_VIEWS)/rds_part_$(corner).lib)
@@ -280,7 +282,7 @@ define stage_alias
 $(1)-$(3): build/$(3)/$(2).odb
 endef
 $(foreach level,rds_part rds_top,$(foreach pair,synth:1_synth floorplan:2_floorplan pdn:3_pdn place:4_place \
-  cts:5_cts groute:6_groute route:7_route final:final,\
+  cts:5_cts groute:6_groute route:7_route eco:7_eco final:final,\
   $(eval $(call stage_alias,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(level)))))
 
 # checks of the flow

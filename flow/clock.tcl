@@ -450,3 +450,90 @@ proc gated_registers {gate} {
   return $found
 }
 
+
+# Delay each leaf whose earliest register comes more than a spread ahead of
+# the latest register of a port, at the slow corner on the extracted wires,
+# by clock buffers ahead of its driver. No leaf is brought past the latest
+# register. Returns the count of buffers added.
+proc lift_early_leaves {port spread} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_tree_buffer]
+  set leaves [dict create]
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $port] {
+    set time [sta::time_sta_ui [dict get $corners slow]]
+    dict lappend leaves [[[sta::sta_to_db_pin $pin] getNet] getName] $time
+    lappend times $time
+  }
+  set latest [tcl::mathfunc::max {*}$times]
+  set floor [expr {$latest - $spread}]
+  set lifted 0
+  set added 0
+  dict for {name values} $leaves {
+    set earliest [tcl::mathfunc::min {*}$values]
+    set driver [net_driver [$block findNet $name]]
+    if {$earliest >= $floor || $driver eq ""} {
+      continue
+    }
+    set count [expr {int(ceil(($floor - $earliest) / $::clock_buffer_delay))}]
+    set room [expr {int(floor(($latest - [tcl::mathfunc::max {*}$values]) / $::clock_buffer_delay))}]
+    set count [expr {min($count, $room)}]
+    set inst [$driver getInst]
+    for {set step 0} {$step < $count} {incr step} {
+      clock_buffer_before $inst $master [centre $inst]
+    }
+    incr lifted [expr {$count > 0}]
+    incr added [expr {max(0, $count)}]
+  }
+  puts [format "clock: %s registers from %.3f to %.3f ns, %d leaves ahead of %.3f ns delayed by %d buffers" \
+    $port [tcl::mathfunc::min {*}$times] $latest $lifted $floor $added]
+  return $added
+}
+
+# Give each register that hangs on a clock net among clock buffers a leaf
+# buffer of its own beside it, so that it sees as many stages as its
+# neighbours. The tree builder leaves a few such registers, which then came
+# first at their level: u_rx9.cause[0] 0.07 ns ahead of every other register
+# of the top, on a net with three leaf buffers. Returns the count.
+proc unmix_clock_nets {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_leaf_buffer]
+  set mixed {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set buffers 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] in $::kit_clock_buffers} {
+        incr buffers
+      } elseif {[$inst findITerm GCLK] eq "NULL" && ![[$inst getMaster] isBlock]} {
+        lappend registers $iterm
+      }
+    }
+    if {$buffers} {
+      lappend mixed {*}$registers
+    }
+  }
+  set index 0
+  foreach iterm $mixed {
+    set buffer [odb::dbInst_create $block $master clkbuf_own_$index]
+    set net [odb::dbNet_create $block clk_own_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$buffer findITerm X] connect $net
+    lassign [centre [$iterm getInst]] x y
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+  puts "clock: $index registers among clock buffers given a leaf buffer of their own"
+  return $index
+}

@@ -1,4 +1,4 @@
-# Hold repair on the routed database
+# Clock balance and timing repair on the routed database
 source flow/lib.tcl
 set ::clock_tree_built 1
 load_stage 7_route {slow fast}
@@ -42,6 +42,26 @@ foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Balance the clock on the extracted wires, where the skew is decided: the
+# trunk reached the partitions' clock pins 0.38 ns sooner routed than at
+# global route, where the top's roots were balanced, and the top's groups
+# spread 0.350 ns (run T12). The top brings each group of registers back to
+# the partitions' registers at its root; a partition delays the leaves that
+# come more than its spread ahead of its latest register, which stood
+# 0.303 ns apart in context in run P10. Like the slew buffers below, these
+# come after the incremental global route starts.
+source flow/clock.tcl
+if {[file exists flow/$design/clock_procs.tcl]} {
+  source flow/$design/clock_procs.tcl
+  clock_groups_from_db
+  set eco_clock_changes [trim_clock_roots core_clk [partition_register_arrival core_clk] $clock_eco_margin]
+} else {
+  set eco_clock_changes 0
+  foreach port $clock_ports {
+    incr eco_clock_changes [lift_early_leaves $port $clock_eco_spread]
+  }
+}
 
 # Buffer the clock pins whose slew at the slow corner is over what sign-off's
 # 150 ps at the typical corner allows: in run P8, 150.46 ps there read 0.195 ns

@@ -20,11 +20,19 @@ if {$stage eq "final"} {
   estimate_parasitics -placement
 }
 
-# The clock port's driving cell would be counted into every arc of the model,
-# so the clock enters with a sharp edge instead.
-set_input_transition 0.0 [get_ports core_clk]
+# The clock port's driving cell would be counted into every arc of the model
+# and into the insertion delay below, and set_input_transition alone leaves it
+# in place: in run P10 the slow view read 2.072 ns of insertion against
+# 1.87 ns in context. Clear it. Each corner's view is written in a session of
+# its own (see the Makefile), since with several corners loaded the fast view
+# would get the slow corner's delays.
+foreach port [get_ports $clock_ports] {
+  sta::set_drive_cell_cmd NULL NULL $port NULL 0 0 NULL rise_fall all
+}
 
-# Note the insertion delay that the top matches its own registers to.
+# Note the insertion delay that the top matches its own registers to, with
+# the clock entering at the trunk's slew at the partition's clock pin.
+set_input_transition $clock_pin_slew [get_ports $clock_ports]
 set report [open $views/${design}_$corner.clock w]
 dict for {clock_corner arrival} [clock_arrivals core_clk] {
   lassign $arrival count earliest mean latest
@@ -34,6 +42,7 @@ close $report
 puts "views: [exec cat $views/${design}_$corner.clock]"
 
 # write the views
+set_input_transition 0.0 [get_ports $clock_ports]
 write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef

@@ -19,6 +19,7 @@ clock_tree_synthesis -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance \
   -apply_ndr none -dont_use_dummy_load -repair_clock_nets -no_obstruction_aware
+unmix_clock_nets
 detailed_placement
 
 # Keep the tree's branches off the banks: a branch that serves two bank

@@ -61,6 +61,14 @@ set clock_bank_buffer_delay 0.12
 set clock_leaf_margin 0.1
 set clock_skew_target 0.3
 set clock_buffer_delay 0.09
+# The top's trunk reaches the clock pin with a slew of 0.08 ns at the slow
+# corner (run T12). The views' insertion delay is measured with it: with a
+# sharp edge the partition read 1.823 ns, against 1.885 ns in context.
+set clock_pin_slew 0.08
+# The routed repair delays the leaves more than this ahead of the latest
+# register, within the specification's 0.3 ns share and the 6 ps that the
+# top's context added in run P10.
+set clock_eco_spread 0.24
 
 # Timing repair. The routed wires' slew and setup get margins, since the
 # partition lost 0.75 ns between global route and extraction on slews of up

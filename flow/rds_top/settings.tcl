@@ -85,6 +85,9 @@ set clock_leaf_margin 0.1
 # Half a delay buffer: a group's gap comes no closer in whole buffers.
 set clock_root_margin 0.08
 set clock_root_passes 3
+# The routed repair moves a group back to the partitions' registers only when
+# it stands more than half a delay buffer off.
+set clock_eco_margin 0.08
 set clock_bank_advance 0.6
 set clock_bank_buffer sg13g2_buf_8
 set clock_bank_buffer_delay 0.12
