@@ -30,12 +30,14 @@ foreach inst [$block getInsts] {
 }
 
 # Repair setup, then hold with the delay cells freed, and legalise the new
-# and resized cells among the others, which stay where they are. The margins
-# are small, since the timing here is sign-off's own. Setup needs the repair
-# too: a 3 mm path from the timer to the apply flag lost 0.54 ns from global
-# route to extraction in run T9. Its margin covers the routing that follows,
-# which took 0.06 ns from a repaired +0.050 ns in run T10.
-set eco_setup_margin 0.15
+# and resized cells among the others, which stay where they are. The timing
+# here is sign-off's own. Setup needs the repair too: a 3 mm path from the
+# timer to the apply flag lost 0.54 ns from global route to extraction in run
+# T9. Its margin covers the routing that follows and the clock nets that the
+# balance above changed, which are timed here without wires: that path went
+# from a repaired +0.169 ns to -0.042 ns in sign-off in run T13 (margin
+# 0.15 ns), and with 0.3 ns the same routed database read +0.335 ns.
+set eco_setup_margin 0.3
 set eco_hold_margin 0.05
 remove_fillers
 foreach {layer adjustment} $route_adjustments {
