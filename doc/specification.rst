@@ -583,25 +583,42 @@ west end. A root stands at the end of its region's branch, at the
 partition's branch end for the north regions. Below the root buffer there are
 two buffers beside it, one for the region's free-running registers and one for
 its clock gates' inputs, and the tree builder makes a tree below each, and
-below each gate, with at most eight sinks a leaf within 60 um. A clock gate
+below each gate, with at most eight sinks a leaf within 60 um. A register
+that the tree builder leaves on a net among clock buffers gets a leaf buffer
+of its own, so that it sees as many stages as its neighbours. A clock gate
 stands at the centre of its own registers. A gate whose registers lie in more
-than one region is cloned in each of them, with the same enables, so no gated
-tree crosses a region's bounds.
+than one region is cloned in each of them, with the same enables, and each
+register then joins the clone whose registers' centre lies nearest, so that a
+register near a region's edge stays with its neighbours.
 
 The delay that brings a region to the partitions' registers is made of
 buffers of drive 4 (0.15 ns each at the slow corner), not of wire. A chain
 common to the region stands at the root, ahead of the root buffer. A shorter
 one stands beside the free-running buffer, and one beside each gate, so each
-group of registers is set on its own. The groups are balanced only there, in
-two passes at the placement estimate and then on routed wires: the clock-tree
-stage routes globally, measures each group's mean arrival at the slow corner,
-sets the chains and routes the changed nets again, for at most three passes
-or until every group is within 0.08 ns of the target, half a buffer. The
-target is the partitions' register arrival, which is the arrival at their
-clock pins in the same session plus the insertion delay that the current
-partition's slow view gives. Each bank gets a buffer of its own, fed from the
+group of registers is set on its own. The groups are balanced only there: in
+two passes at the placement estimate, then on routed wires, and last on the
+extracted wires. The clock-tree stage routes globally, measures each group's
+mean arrival at the slow corner, moves the groups more than 0.08 ns (half a
+buffer) off the target and routes the changed nets again, until no group
+moves or for at most three passes. The routed repair extracts the routed
+database and moves the groups more than 0.08 ns off the target once more. A
+region whose groups all miss the same way moves at its common chain first.
+The target is the partitions' register arrival: the latency at their clock
+pins in the same session, taken midway between the early and the late
+arrival as the registers' latencies are, plus the insertion delay that the
+current partition's slow view gives. The view measures it with the SDC's
+driving cell on ``core_clk`` cleared and the clock entering at the trunk's
+slew at the pin, 0.08 ns. Each bank gets a buffer of its own, fed from the
 free-running net whose arrival comes nearest 0.6 ns ahead of the registers'
 mean.
+
+Inside a partition the tree builder clusters the registers in leaves of at
+most eight, and the clock-tree stage delays the leaves that come early on
+routed wires. The routed repair then delays each leaf whose first register
+comes more than 0.24 ns ahead of the partition's latest register on the
+extracted wires, by buffers of drive 16 (0.09 ns each) ahead of its driver,
+and brings none past the latest register. This keeps the partition's own
+share within 0.3 ns with the few picoseconds that the top's context adds.
 
 .. list-table:: Clock delay budget at the slow corner
    :header-rows: 1

@@ -262,3 +262,25 @@ DRC are given from the stage where they are first measured.
      - 0 router, 0 deck
      - 560,396
      - Top: the clock as roots balanced on routed wires
+   * - P11
+     - ``rds_part``
+     - 329f6ad; repair stage again at 685bb3b, same database
+     - GDS, whole sign-off run (PASS)
+     - sign-off +1.006
+     - 0.000
+     - sign-off +0.050
+     - 0
+     - 0 router, 0 deck
+     - 520,321
+     - Top: the clock as roots balanced on routed wires
+   * - T13
+     - ``rds_top``
+     - 329f6ad
+     - GDS, sign-off stopped in DRC (FAIL on slack)
+     - +0.206 at global route (sign-off -0.042)
+     - 0.000 (sign-off -0.042)
+     - +0.150 at global route
+     - 0
+     - 0 router, DRC not finished
+     - 543,150
+     - Top: the clock as roots balanced on routed wires

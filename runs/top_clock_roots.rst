@@ -269,3 +269,112 @@ corner, and the two causes found for the top's offset from the partitions,
 the partition's view with the SDC's driving cell and the trunk's routed delay
 under its estimate. Neither was changed in this run, since each changes
 every top stage.
+
+Trials on the databases of P10 and T12 (329f6ad)
+------------------------------------------------
+
+Before the fourth whole run, each change was tried on the last run's
+databases in a scratch folder, with the stages of the checkout and the flat
+clock check (``scripts/clock_skew.py --corners slow``) on the flow's final
+extraction at 1.12 times nominal. These are trials, not runs: nothing of them
+is recorded or signed off.
+
+Partition: the view with the driving cell cleared read 1.823 ns of insertion
+with a sharp clock edge and 1.867 ns with the trunk's 0.08 ns slew at the pin,
+against 1.885 ns in context; the views now use the latter. The routed repair
+on P10's routed database delayed 92 leaves by one buffer each (registers from
+2.015 to 2.316 ns at its extraction), and the partition's own skew fell to
+0.258 ns in the final report. In context the share inside each partition read
+0.266 ns (0.303 ns in P10).
+
+Top, first trial: the routed repair on T12's routed database trimmed 106
+groups to 3.896 ns. The top's registers then spread 0.350 ns and stood
+0.12 ns after the partitions' mean. The target had counted the partitions'
+pins at their late arrival (2.029 ns) with the 5% late derate, where the
+registers' latencies and the views sit midway between early and late (the
+flat session, which takes the derates off, read 1.905 ns at the first buffer
+inside the partition).
+
+Top, second trial, with the pins taken midway: target 3.807 ns, 155 groups
+moved, and the top's registers stood 0.06 ns after the partitions' mean, with
+the bulk from 3.748 to 3.974 ns (0.226 ns). Two single registers set the
+spread of 0.420 ns:
+
+- ``u_rx9.cause[0]`` at 3.680 ns hung on a net among three leaf buffers, one
+  stage short of its neighbours. Each register on such a net now gets a leaf
+  buffer of its own (``unmix_clock_nets``; 2 at the top, 21 in the
+  partition).
+- ``u_top_regs.report_cause[12]`` at 4.101 ns stood 9 um inside region
+  north_0, 880 um from the nearest other register of its gate clone and
+  73 um from one of the north_1 clone, and its leaf needed the repair's slew
+  buffer.
+  A gate's clones now take their registers by location
+  (``cluster_by_location``).
+
+Top, third trial: the clock-tree and global-route stages on T12's placement
+with every change. The routed passes now move only the groups more than
+0.08 ns off the target: pass 1 moved 4 groups and pass 2 none, with 314 delay
+buffers of drive 4 in the tree, against 604 in the same trial with the old
+passes and 1,002 in T12, whose passes each took a buffer off every region's
+common chain and put one back on each of its groups. At global route every group stood within 0.070 ns of the target
+(4.044 ns), the top's registers spread 0.149 ns, and setup was +0.154 ns
+(T12: +0.073 ns).
+
+The off-grid pins of the routed repair
+--------------------------------------
+
+Routing only the nets that the routed repair changes stays open (see run T8
+above). The DRT-1010 jogs sit at pins whose centres are off the 0.48 um
+Metal2 tracks. For the banks that is the kit's macro: the 372 signal pins of
+``RM_IHPSG13_2P_256x32_c2_bm_bist`` stand 0.51 um and more apart, and for
+any placement offset at most 9 of them fall on a 0.48 um track (a count over
+the macro's LEF, made for this record). No placement of the banks puts their
+pins on the grid, and the cell rows fix the track pitch.
+
+Runs P11 and T13 (329f6ad)
+--------------------------
+
+The fourth whole ``make signoff`` from a clean checkout, at eight threads,
+with the changes above. The partition's routed repair delayed 18 leaves by
+one buffer each (registers from 2.010 to 2.278 ns at its extraction); its
+final report read 0.223 ns of skew at the slow corner, and its slow view
+1.860 ns of insertion, from 1.793 to 2.008 ns. The partition's sign-off
+ended ``SIGNOFF PASS rds_part: 29 passed`` with setup +1.006 ns and hold
++0.050 ns at the fast corner.
+
+The top's tree stage gave two registers a leaf buffer of their own, and its
+routed passes moved 5 groups, then none (314 delay buffers). Its table of
+group roots at global route (target 4.030 ns, slow corner)::
+
+  north_0   groups   8 registers   571 mean 3.975 to 4.042
+  north_1   groups   8 registers   646 mean 3.963 to 4.096
+  north_2   groups   8 registers   654 mean 3.958 to 4.029
+  north_3   groups   8 registers   582 mean 3.953 to 4.075
+  south_0   groups  99 registers   830 mean 3.978 to 4.058
+  south_1   groups  16 registers   452 mean 3.958 to 4.090
+  south_2   groups   8 registers   419 mean 3.964 to 4.090
+  west      groups   5 registers   163 mean 4.010 to 4.076
+  bank      groups   4 registers     4 mean 3.344 to 3.535
+
+At global route setup was +0.206 ns, hold +0.150 ns and the top's registers
+spread 0.167 ns. On the routed database the repair read the partitions' pins
+at 1.965 ns (2.170 ns at global route), trimmed 122 groups by one buffer to
+3.825 ns, buffered no clock pin for slew, and repaired setup from -0.010 ns
+to +0.169 ns with its margin of 0.15 ns. The flat clock check on the flow's
+final extraction at 1.12 times nominal (not sign-off's, since the run was
+stopped before the checks) read::
+
+  top                 4317   3.642   3.893   3.774   0.251
+  rds_part           19112   3.693   3.949   3.778   0.256
+  overall            23429   3.642   3.949   3.777   0.307
+  skew inside each partition 0.241 ns, between the top's branches 0.251 ns
+
+The top's sign-off passed every check up to LVS but ``slack``::
+
+  fail setup/func/slow_1p08V_125C: -0.042374 ns (at least 0), u_timer.event_number[10]$_DFFE_PN0P_/Q to apply_pending$_DFF_PN0_/D; 1 of 9920 endpoints miss, by 0.04237 ns in all
+
+The path runs 3 mm from the timer in region north_2 to the apply flag in
+north_0; the two clocks part at the fourth trunk buffer, so the 5% derates
+on 3.7 ns of insertion cost it about 0.25 ns after pessimism removal. The
+repair had left it at +0.169 ns or more, and the rerouting after the repair
+took 0.21 ns. The run was stopped during the top's DRC, 118 minutes in.
