@@ -85,7 +85,7 @@ unless a unit bench or a script is named.
      - An apply requested while the timer was unlocked stayed pending. When the links started, partitions copied a set that software was still writing.
      - medium
      - An apply is carried out at once while the timer is unlocked. Shadow boundary writes are refused while an apply is pending. At the specified ring clock the next access reaches the core after the window start that carries a pending apply out, so a boundary write sent right after an apply is run.
-     - ``ring`` (boundary writes right after an apply at eight phases around a window start, each run with status OK and changing only the shadow register, passes), and the unit bench ``top_regs`` (``make test-units``) of the top node with the event timer. It reaches the refused status for writes while the apply is pending, which pass, but a write in the cycle after the apply request is passed on unrefused, because the pending flag that the node reads from the timer rises only in the third cycle after the node takes the request. That case fails and stays as a listed miss (``tests/unit_misses``), since the RTL is frozen and no access on the chip can follow an apply request that closely
+     - ``ring`` (boundary writes right after an apply at eight phases around a window start, each run with status OK and changing only the shadow register, passes), and the unit bench ``top_regs`` (``make test-units``) of the top node with the event timer. It reaches the refused status for writes while the apply is pending and for a write in the cycle after the apply request. That last case failed on the frozen RTL, whose node read the pending flag from the timer, where it rises only in the third cycle after the request; the node now holds the apply as pending from the cycle after its request (RTL freeze in the specification), the case passes, and a copy of the node without that cover fails it (``make test-units``)
    * - 14
      - Chains step in whole buffers of 0.15 ns, so a group can land up to 0.075 ns from its target, and the 0.05 ns window of the balancing loop cannot always be met.
      - medium

@@ -907,6 +907,13 @@ mode, which the four-state check called for. From the freeze on, an RTL change
 needs a reason from a report, a review or a failing test, named in its
 commit, and the die length under Floorplan stays as it is.
 
+One change was made after the freeze, for a failing test. The top node's unit
+bench showed a boundary write in the cycle after an apply request passed on
+unrefused, against the rule of Configuration ring, because the timer's
+pending flag rises only in the third cycle after the node takes the request.
+The node now counts the apply as pending from the cycle after the request:
+two registers and a gate at the top, none in the partition.
+
 Sizing
 ~~~~~~
 

@@ -52,6 +52,8 @@ module rds_top_regs
   logic        unclaimed;
   logic        claim;
   logic        refuse;
+  logic        apply_held;
+  logic        apply_request_delayed;
   logic        claim_write;
   logic [15:0] read_value;
   logic        mask_clk;
@@ -99,14 +101,18 @@ module rds_top_regs
   assign claim = unclaimed && node == 4'd0 && (register <= REG_RANKS || is_error);
   assign claim_write = claim && access_write;
 
+  // An apply is pending from the cycle after its request. The timer's flag
+  // rises two cycles later, so the node covers the request on its way there.
+  assign apply_held = apply_pending || apply_request || apply_request_delayed;
+
   // refuse boundary writes while an apply is pending
-  assign refuse = unclaimed && access_write && apply_pending
+  assign refuse = unclaimed && access_write && apply_held
                && node >= 4'd1 && node <= 4'(PARTS) && register <= REG_BOUNDARY_LAST;
 
   // read the register
   always_comb begin
     case (register)
-      REG_STATUS: read_value = {14'd0, apply_pending, locked};
+      REG_STATUS: read_value = {14'd0, apply_held, locked};
       REG_LINK_MASK: read_value = {4'd0, link_mask};
       REG_RANKS: read_value = 16'(N);
       default: read_value = is_error ? {8'd0, current} : 16'd0;
@@ -144,9 +150,11 @@ module rds_top_regs
     if (!rst_n) begin
       relock <= 1'b0;
       apply_request <= 1'b0;
+      apply_request_delayed <= 1'b0;
     end else begin
       relock <= claim_write && register == REG_COMMAND && access_data[0];
       apply_request <= claim_write && register == REG_COMMAND && access_data[1];
+      apply_request_delayed <= apply_request;
     end
   end
 

@@ -11,14 +11,17 @@ import unit_bench  # noqa: E402
 
 SCRIPT = Path(__file__).parent / "unit_bench.py"
 OUT = Path("build/units/test")
-REFUSE = "assign refuse = unclaimed && access_write && apply_pending"
+REFUSE = "assign refuse = unclaimed && access_write && apply_held"
+HELD = "assign apply_held = apply_pending || apply_request || apply_request_delayed;"
 
 # Each break edits the top node's copy and names a case that must then fail.
 BREAKS = {
-    "refuse_never": (REFUSE, "assign refuse = 1'b0 && unclaimed && access_write && apply_pending",
+    "refuse_never": (REFUSE, "assign refuse = 1'b0 && unclaimed && access_write && apply_held",
                      "boundary write to node 1 while the apply is pending"),
     "refuse_always": (REFUSE, "assign refuse = unclaimed && access_write",
                       "boundary write with no apply pending"),
+    "held_by_timer_only": (HELD, "assign apply_held = apply_pending;",
+                           "boundary write in the cycle after an apply request"),
 }
 
 
