@@ -284,3 +284,25 @@ DRC are given from the stage where they are first measured.
      - 0 router, DRC not finished
      - 543,150
      - Top: the clock as roots balanced on routed wires
+   * - P12
+     - ``rds_part``
+     - 607bf2b
+     - GDS, whole sign-off run (PASS)
+     - sign-off +1.006
+     - 0.000
+     - sign-off +0.050
+     - 0
+     - 0 router, 0 deck
+     - 520,321
+     - Top: the clock as roots balanced on routed wires
+   * - T14
+     - ``rds_top``
+     - 607bf2b
+     - GDS, whole sign-off run (PASS)
+     - +0.133 at global route (sign-off +0.379)
+     - 0.000
+     - +0.148 at global route (sign-off +0.085)
+     - 0
+     - 0 router, 0 deck
+     - 549,536
+     - Top: the clock as roots balanced on routed wires

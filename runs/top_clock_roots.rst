@@ -378,3 +378,102 @@ north_0; the two clocks part at the fourth trunk buffer, so the 5% derates
 on 3.7 ns of insertion cost it about 0.25 ns after pessimism removal. The
 repair had left it at +0.169 ns or more, and the rerouting after the repair
 took 0.21 ns. The run was stopped during the top's DRC, 118 minutes in.
+
+The repair stage at 685bb3b, with a setup margin of 0.3 ns, was then run on
+T13's routed database. It repaired setup to +0.262 ns, and its sign-off
+passed ``slack`` and every other check up to LVS, but the machine was shut
+down during DRC and that build was lost, so the run has no row of its own.
+
+Runs P12 and T14 (607bf2b)
+--------------------------
+
+The fifth whole ``make signoff`` from a clean checkout, at eight threads, with
+the routed repair's setup margin of 0.3 ns and one RTL change at the top (the
+top node holds an apply as pending from the cycle after its request, see
+the specification's RTL freeze). The partition's flow is unchanged, and P12
+repeated P11: the same 18 leaves lifted, the same slow view (1.860 ns of
+insertion), and a sign-off that passed with the same figures.
+
+The top's tree stage balanced the roots to 4.171 ns at the placement
+estimate, then trimmed them to the partitions' pins (2.178 ns at global
+route, 1.860 ns inside) in two routed passes: 6 groups moved, then none. Its
+table of group roots at global route (target 4.038 ns, slow corner)::
+
+  north_0   groups   8 registers   568 mean 3.967 to 4.067
+  north_1   groups   8 registers   659 mean 3.970 to 4.086
+  north_2   groups   8 registers   644 mean 3.966 to 4.047
+  north_3   groups   8 registers   584 mean 3.980 to 4.045
+  south_0   groups  99 registers   830 mean 3.960 to 4.113
+  south_1   groups  12 registers   400 mean 3.978 to 4.108
+  south_2   groups  12 registers   472 mean 3.982 to 4.104
+  west      groups   5 registers   161 mean 4.018 to 4.094
+  bank      groups   4 registers     4 mean 3.473 to 3.618
+
+At global route setup was +0.133 ns, hold +0.148 ns, and the top's registers
+spread 0.201 ns. The routed repair on sign-off's extraction::
+
+  eco: routed, setup 0.112 ns, hold 0.048 ns
+  clock: partitions' pins at 2.070 ns, 1.860 ns inside
+  clock: core_clk groups trimmed to 3.930 ns: 122 groups moved, 136 buffers added or bypassed
+  eco: 1 clock nets buffered for slew
+  eco: repaired, setup 0.297 ns, hold 0.086 ns
+  eco: 268 nets changed or moved
+  eco: round 1, 4 antenna violations
+  eco: round 2, 0 antenna violations
+
+The trunk again came about 0.1 ns faster routed than at global route, and
+trimming one buffer from 122 groups followed it. Timing repair after the
+trim took one resize and one pin swap for setup (five endpoints from
++0.225 ns to +0.297 ns, against the margin of 0.3 ns) and one hold buffer.
+
+Both levels signed off in the run::
+
+  SIGNOFF PASS rds_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+  SIGNOFF PASS rds_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+The lock check reads not applicable because the run's clone had no locked
+limits beside it. The top's sign-off gave setup +0.379 ns at the slow corner
+and hold +0.085 ns at the fast one, clock slew 102.9 ps at the typical
+corner and IR drop 0.189%. Its DRC took 9,679 s of the 297 minutes of the
+whole run. The flat checks on sign-off's extraction::
+
+  top                 4318   3.811   4.161   3.896   0.350
+  u_part0             4778   3.832   4.072   3.909   0.241
+  rds_part           19112   3.832   4.086   3.916   0.255
+  overall            23430   3.811   4.161   3.912   0.350
+  clock_skew: FAIL slow core_clk skew between the top's branches 0.350 ns within 0.3 ns
+  flat_timing: pass func slow setup WNS 0.379 ns TNS 0.000 ns
+  flat_timing: pass func fast hold WNS 0.050 ns TNS 0.000 ns
+  stage_margins: PASS (12 stage and mode comparisons, no miss)
+
+.. list-table:: The top's clock before and after (slow corner, flat check)
+   :header-rows: 1
+
+   * - Figure
+     - T12
+     - T14
+   * - Skew over both levels
+     - 0.541 ns
+     - 0.350 ns
+   * - Inside a partition
+     - 0.303 ns
+     - 0.241 ns
+   * - Between the top's branches
+     - 0.434 ns
+     - 0.350 ns
+   * - Insertion delay
+     - 4.221 ns
+     - 4.161 ns
+   * - Setup, sign-off
+     - +0.083 ns
+     - +0.379 ns
+   * - Hold, sign-off
+     - +0.125 ns
+     - +0.085 ns
+
+The branch share is set by two registers, ``relock`` and
+``u_reorder.first_valid[0]`` at 4.16 ns, while every other register of both
+levels lies at or below 4.086 ns. The routed repair moves whole groups by a
+buffer and cannot pull single registers in, so the share stays open with
+this figure. Not done: a ``--release`` run of this commit, and a look at why
+those two registers sit late.
