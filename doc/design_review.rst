@@ -50,12 +50,12 @@ unless a unit bench or a script is named.
      - Receivers clocked from the top trunk were at least 1.6 ns early against the partitions' registers, beyond the 0.6 ns skew target.
      - high
      - Each receiver group is clocked from its partition's branch through a delay matched to the partition's insertion delay. Skew is shared as 0.3 ns inside a partition and 0.3 ns between the top's branches.
-     - ``scripts/clock_skew.py``, flat over both levels on runs T12 and P10: 0.541 ns at the slow corner and 0.218 ns at the fast one, within 0.6 ns. The shares miss at the slow corner, 0.303 ns inside a partition and 0.434 ns between the top's branches, open
+     - ``scripts/clock_skew.py``, flat over both levels on runs T14 and P12: 0.350 ns at the slow corner and 0.199 ns at the fast one, within 0.6 ns, and 0.241 ns inside each partition. The share between the top's branches misses at the slow corner, 0.350 ns against 0.3 ns, set by two late registers, open
    * - 7
      - Partition 3's east edge was the die edge, with no room to turn, repeat or hold-fix the register chain and scan returns.
      - medium
      - A 60 um east end is reserved in the die length. The return register counts in the ring latency.
-     - ``scripts/check_floorplan.py`` (east end beyond the last partition), and sign-off's timing of run T12, which meets setup and hold on the return nets in both modes (the register chain and the ``scan_out`` returns)
+     - ``scripts/check_floorplan.py`` (east end beyond the last partition), and sign-off's timing of run T14, which meets setup and hold on the return nets in both modes (the register chain and the ``scan_out`` returns)
    * - 8
      - A link running one event late passed every listed check, so its objects were merged into the wrong event without a flag.
      - high
@@ -90,37 +90,37 @@ unless a unit bench or a script is named.
      - Chains step in whole buffers of 0.15 ns, so a group can land up to 0.075 ns from its target, and the 0.05 ns window of the balancing loop cannot always be met.
      - medium
      - The window is 0.08 ns, half a buffer, and the budget carries it. The loop reports the largest gap of each pass.
-     - Run T12's root table at global route: every group within 0.089 ns of the target after three passes, so the window was missed by 0.009 ns and the loop reported it
+     - Run T14's root table at global route: every group within 0.078 ns of the target after two passes (6 groups moved, then none). Run T12 missed the window by 0.009 ns after three passes, and the loop reported it
    * - 15
      - A clock gate of drive 1 driving a full leaf of eight registers and 100 to 200 um of wire reaches 0.17 to 0.25 ns of transition at the typical corner, over sign-off's 150 ps clock limit.
      - medium
      - Gates stand at their registers' centre, cloned by region, with leaves of at most eight sinks within 60 um.
-     - Sign-off's clock check of run T12 passes (clock slew 109.4 ps in the partition, at most 150 ps at the top). In run T10 one report register 0.5 mm from its leaf's others read 154.27 ps, and the routed repair now buffers such pins
+     - Sign-off's clock check of run T14 passes (clock slew 81.6 ps in the partition and 102.9 ps at the top, against 150 ps). In run T10 one report register 0.5 mm from its leaf's others read 154.27 ps, and the routed repair now buffers such pins
    * - 16
      - A gate's chain at the root would reach a gate up to 760 um away through one net from a buffer of drive 4, about 0.27 ns of transition and wire delay in the group.
      - medium
      - The section was unclear: a gate's chain stands beside the gate, and the gates' inputs are reached by a tree of their own from the root.
-     - Sign-off's clock check of run T12 passes at every clock pin, slew included
+     - Sign-off's clock check of run T14 passes at every clock pin, slew included
    * - 17
      - The insertion budget of 2.5 + 2.3 + 0.3 ns leaves nothing over, and derated by 5% it is 5.355 ns. A partition's internal 0.305 ns with the top's 0.3 ns share gives 0.605 ns.
      - medium
      - Insertion and skew are judged on the trees' own delays without derates, as the flat clock check measures them, and the trunk's measured 2.30 ns is in the budget. The partition's own share stays a separate item.
-     - ``scripts/clock_skew.py`` on T12 with P10: insertion 4.221 ns at the slow corner and skew 0.541 ns pass, and the partition's own 0.303 ns stays open
+     - ``scripts/clock_skew.py`` on T14 with P12: insertion 4.161 ns at the slow corner, skew 0.350 ns and the partition's own 0.241 ns pass
    * - 18
      - A fixed partition insertion delay (2.295 ns) as the top's target goes stale when the partition is rebuilt, and the pin's real transition differs from the view's.
      - medium
      - The target is read from the current partition's slow view in each run, and the flat clock check compares each top group with each partition's mean on the routed top.
-     - ``scripts/clock_skew.py`` on T12 with P10: the top's groups came 0.27 ns after the partitions' mean, because the view counts the SDC's driving cell on ``core_clk`` (2.072 ns against 1.87 ns in context) and the trunk is 0.38 ns faster routed than at global route. Open: the branch share is 0.434 ns
+     - ``scripts/clock_skew.py`` on T14 with P12: the top's registers' mean (3.896 ns) lies 0.02 ns before the partitions' (3.916 ns). The view is now written without the SDC's driving cell (1.860 ns), and the routed repair follows the trunk's extracted delay. Open: the branch share is 0.350 ns, from two late registers
    * - 19
      - Nothing in the loop gives the banks their 0.6 ns advance, so a bank could arrive with its registers and lose 0.6 ns of its read path.
      - medium
      - Each bank has a buffer of its own, fed from the free-running net nearest 0.6 ns ahead of the registers' mean, and the root table lists each bank's arrival against that target.
-     - Run T12's root table: the banks stand 0.37 to 0.54 ns ahead of the target, not 0.6 ns, and sign-off's setup and hold on the banks' paths pass
+     - ``scripts/clock_skew.py`` on T14 with P12: the top's banks stand 0.61 to 0.78 ns ahead of the top's registers' mean, not 0.6 ns, and sign-off's setup and hold on the banks' paths pass
    * - 20
      - Groups below the partitions' mean, and chains that scale differently from wire between corners, can miss hold at the partitions' inputs and on scan hops at the fast corner.
      - low
      - The flow repairs hold at the top in both modes at global route and on the routed database, and flat timing judges both levels together at the fast corner.
-     - ``scripts/flat_timing.py`` on T12 with P10: hold +0.034 ns at the fast corner in the functional mode, and setup and hold met in both modes at both corners
+     - ``scripts/flat_timing.py`` on T14 with P12: hold +0.050 ns at the fast corner in both modes, and setup and hold met in both modes at both corners
 
 Notes that are not faults were also raised. The arrival order at a chain
 follows the phases, so the specification lists it per region. A link with 52

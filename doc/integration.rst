@@ -10,9 +10,9 @@ ports and registers are given in the specification and the interface
 specification. This guide gives what you need to place, connect, clock and
 test the block.
 
-Figures come from the top's run T7 with the partition of run P7, and from the
-hand-off views that ``make handoff`` wrote from T7's final database, unless a
-row names another source.
+Figures come from the top's run T14 with the partition of run P12 (commit
+607bf2b), and from the hand-off views that ``make handoff`` wrote from their
+final databases, unless a row names another source.
 
 Outline and placement
 ---------------------
@@ -226,15 +226,15 @@ length. A connection at the strap ends alone was not analysed.
      -
    * - Partition
      - 1.5%
-     - 0.137% (run P7)
+     - 0.111% (1.34 mV)
    * - Top
      - 1.0%
-     - ``VDD`` 0.609% (7.31 mV), ``VSS`` 0.521% (6.25 mV), run T7
+     - 0.189% (2.26 mV), the worse rail
 
 The specification shares the whole 2.5% between the partition and the top,
 and leaves no share for the chip's grid, so any drop in your grid up to the
 straps comes on top of these figures. Sign-off's power check gives
-167.7 mW for run T7 at the typical corner on the bench's workload in the
+127.9 mW for run T14 at the typical corner on the bench's workload in the
 functional mode.
 
 Clocks
@@ -248,7 +248,7 @@ partitions' clock pins. The top's own registers hang on regional trees that
 bring them to the partitions' pin arrival plus the partitions' insertion
 delay.
 
-.. list-table:: Clock pins in the hand-off models (run T7)
+.. list-table:: Clock pins in the hand-off models (run T14)
    :header-rows: 1
 
    * - Clock
@@ -257,24 +257,25 @@ delay.
      - Insertion at the top's registers, mean, slow / typ / fast
    * - ``core_clk``
      - 7.485 / 50 ns
-     - 0.273 / 0.226 pF
-     - 4.433 / 2.896 / 2.038 ns (4,317 registers)
+     - 0.351 / 0.287 pF
+     - 3.430 / 2.228 / 1.548 ns (4,318 registers)
    * - ``ring_clk``
      - 50 / 50 ns
-     - 0.111 / 0.099 pF
-     - 0.698 / 0.455 / 0.318 ns (156 registers)
+     - 0.110 / 0.098 pF
+     - 0.696 / 0.455 / 0.318 ns (156 registers)
 
 Drive each clock pin so that its transition stays within the SDC's 0.6 ns
 clock limit, and as sharp as you can, since the models take a sharp edge. At
-the slow corner the top's ``core_clk`` registers span 3.945 to 4.979 ns after
-the pin.
+the slow corner the top's ``core_clk`` registers span 3.353 to 3.684 ns after
+the pin with a sharp edge.
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock trees of both levels are being reworked against the targets below,
-so expect the measured figures to change. Take the figures of the views that
-you integrate.
+The figures below come from the flat clock check over both levels' final
+netlists and sign-off's extraction, with the SDC's clock edge at the pin, so
+they stand above the models' sharp-edge figures. Take the figures of the
+views that you integrate.
 
 .. list-table:: Clock targets and measured figures
    :header-rows: 1
@@ -285,27 +286,29 @@ you integrate.
      - Source
    * - Insertion delay over all registers of both levels
      - 5.1 ns
-     - 5.388 / 2.572 ns
-     - ``scripts/clock_skew.py`` on T7 and P7
+     - 4.161 / 1.791 ns
+     - ``scripts/clock_skew.py`` on T14 and P12
    * - Skew over all registers of both levels
      - 0.6 ns
-     - 1.024 / 0.673 ns
-     - ``scripts/clock_skew.py`` on T7 and P7
+     - 0.350 / 0.199 ns
+     - ``scripts/clock_skew.py`` on T14 and P12
    * - Skew inside a partition
      - 0.3 ns
-     - 0.305 ns (slow)
-     - ``scripts/clock_skew.py`` on P7
+     - 0.241 / 0.120 ns
+     - ``scripts/clock_skew.py`` on T14 and P12
    * - Skew between the top's branches
      - 0.3 ns
-     - 1.024 ns (slow)
-     - ``scripts/clock_skew.py`` on T7
+     - 0.350 / 0.181 ns
+     - ``scripts/clock_skew.py`` on T14 and P12
    * - Port registers from their mean arrival
      - 0.5 ns, sign-off's limit
-     - 0.349 ns (slow)
-     - sign-off's clock check, T7
+     - 0.090 ns
+     - sign-off's clock check, T14
 
-Every skew target and the insertion delay target is missed in run T7, and
-the figures stand on the pending list. The skew inside the block does not
+Only the share between the top's branches is missed, at the slow corner,
+where two of the top's registers arrive at 4.16 ns, 0.075 ns after every
+other register of both levels, and it
+stands on the pending list. The skew inside the block does not
 limit the chip directly, because the port budgets count from the mean clock
 arrival at the top's port registers. The insertion delay does: the budgets
 assume that the flops of yours that drive the ``rx`` pins and capture the
@@ -430,7 +433,7 @@ Both are static in each mode. Every flop is a scan flop, and the clock gates
 take ``scan_en`` as their test enable. No capture mode (``scan_mode`` high,
 ``scan_en`` low) is constrained or signed off.
 
-.. list-table:: Scan chains (final databases of T7 and P7, ``scripts/check_scan.py``)
+.. list-table:: Scan chains (placed databases of T14 and P12, ``scripts/check_scan.py``)
    :header-rows: 1
 
    * - Chain
@@ -453,7 +456,7 @@ Outside scan mode ``scan_out[0]`` to ``[7]`` hold 0, because the return
 register takes its data input from partition 3 only while ``scan_mode`` is
 high. No chain changes clock domain or ends on a synchroniser's first stage.
 ``scripts/scan_shift.py`` shifts every chain of both levels in simulation
-(run T7 with P7).
+(run T14 with P12).
 
 Configuration ring
 ------------------
@@ -530,10 +533,9 @@ Limits of the views
 - The clock pins of the top's models take a sharp edge. A slower edge at the
   pin adds delay that the models do not contain.
 - The partition's models are those that the top was built and signed off
-  with. They were written with the SDC's driving cell still on ``core_clk``,
-  which adds about 0.25 ns to their clock arcs at the slow corner (mean
-  insertion 2.295 ns with it, 2.043 ns without, measured on P7's database).
-  The top's models have the driving cell removed.
+  with. They are written without the SDC's driving cell on ``core_clk``, with
+  the trunk's 0.08 ns slew at the pin (mean insertion 1.860 ns at the slow
+  corner, run P12). The top's models also have the driving cell removed.
 - The abstract has one obstruction on every layer from Metal1 to TopMetal2
   over the layout's extent, which ends at x = 6,409.44 um. Treat the whole
   outline as blocked, including the 3.92 um strip at the east edge. The pins
@@ -551,24 +553,20 @@ Limits of the views
 Status and open items
 ---------------------
 
-The partition signs off (run P7, SIGNOFF PASS). The top's whole sign-off run
-(T7) ends SIGNOFF OPEN: every timing check of both modes passes at every
-corner, DRC has no marker and LVS passes, and the items below stand on the
-pending list.
+Both levels sign off (runs P12 and T14, SIGNOFF PASS): every timing check
+of both modes passes at every corner, DRC has no marker and LVS passes. The
+items below stand on the pending list.
 
 .. list-table:: Open items
    :header-rows: 1
 
    * - Item
-     - Figure (run T7)
-   * - Clock slew at the typical corner
-     - 403.8 ps against 150 ps on 13 of 4,473 clock pins, a leaf of the report registers' gated tree that drives registers from x = 389 um to x = 2,555 um in the north band
-   * - Skew and insertion delay over both levels
-     - 1.024 ns against 0.6 ns and 5.388 ns against 5.1 ns at the slow corner (see Insertion delay and skew)
+     - Figure (runs T14 and P12)
+   * - Skew between the top's branches
+     - 0.350 ns against 0.3 ns at the slow corner, set by two of the top's 4,318 registers (see Insertion delay and skew)
    * - Pre-route capacitance estimate
-     - within 10% of extraction on 50.2% of long partition nets against 90% (run P7); a flow figure that does not change the views
+     - 52.0% of long partition nets within 10% of extraction, against 90%; a flow figure that does not change the views
 
-The hand-off views of run T7 were written by ``make handoff`` on copies of
-T7's and P7's final databases. They were read back for their pin counts,
-corners and clock arcs, and were not used in a chip-level timing or
-verification run.
+The hand-off views of run T14 were written by ``make handoff`` at the end of
+the release run. Their clock figures were read back for this guide. They
+were not used in a chip-level timing or verification run.

@@ -628,10 +628,10 @@ share within 0.3 ns with the few picoseconds that the top's context adds.
      - Basis
    * - Trunk to the partitions' pins
      - 2.5 ns
-     - 5.65 mm of trunk in six to seven stages, 2.30 ns in the trial at global route
+     - 5.65 mm of trunk in six to seven stages, 2.178 ns at global route and 2.070 ns at extraction (run T14)
    * - Insertion inside a partition
      - 2.3 ns mean, 0.3 ns skew
-     - the partition's characterised figure (2.295 ns, run P7)
+     - the partition's slow view, 1.860 ns from 1.793 to 2.008 ns (run P12)
    * - Top's groups
      - the partitions' mean, 0.3 ns skew
      - chains at the roots, gap within 0.08 ns
@@ -660,9 +660,9 @@ Budgets
    * - Item
      - Budget
    * - Partition cells
-     - 13,978 at synthesis, 20,304 placed, 23,265 routed (run P7), at N = 12, the largest value allowed. The first estimate was 16,000
+     - 13,978 at synthesis, 20,307 placed, 22,995 routed (run P12), at N = 12, the largest value allowed. The first estimate was 16,000
    * - Top's own cells
-     - 15,180 at synthesis, 21,780 placed, 28,170 routed (run T7). The first estimate was 12,000 (receivers 6,600, framers 1,800, reorder 1,200, ring 1,200, pipeline stages 800), see Sizing
+     - 15,183 at synthesis, 21,830 placed, 26,090 routed (run T14). The first estimate was 12,000 (receivers 6,600, framers 1,800, reorder 1,200, ring 1,200, pipeline stages 800), see Sizing
    * - Partition utilisation
      - 52%, channels at most 30 um
    * - Static IR drop
@@ -930,8 +930,8 @@ the partition and 4,257 at the top), and placement, the clock tree and hold
 repair add buffers, among them 1,060 hold buffers in the partition's
 clock-tree stage and 2,289 in the top's.
 
-The top's own logic is 15,180 cells at synthesis in run T7, against the 12,000
-of the first estimate. Synthesis flattens the top, so its statistics have no
+The top's own logic is 15,180 cells at synthesis in run T7 (15,183 with the
+change after the freeze), against the 12,000 of the first estimate. Synthesis flattens the top, so its statistics have no
 split by unit. The split below comes from a synthesis of the same RTL with
 the flow's script and settings but without flattening. It comes to 16,660
 cells, more than the flattened 15,180, because no logic is shared or removed
