@@ -169,7 +169,8 @@ Closed:
   `SIGNOFF PASS rds_top: 29 passed`. The lock check reads not applicable in
   that run, because its clone had no locked limits beside it; the files in
   `signoff/` were compared with the locked ones byte for byte before the
-  run, and CI runs the lock check. The run took 297 minutes, 161 minutes of it
+  run, and `signoff run --only lock` passes on both levels at 607bf2b's
+  limits. The run took 297 minutes, 161 minutes of it
   in the top's DRC, and ended with make's error status for the two open
   checks below.
 - The top's clock is built as the specification's Clock distribution section
