@@ -64,8 +64,8 @@ uses. It runs the model's directed checks, `signoff run` with
 its test (`make test-units`), the partition's flow through placement with its
 constraint, macro, supply and floorplan checks, the flow checks' own tests,
 and `signoff run --early` on both levels. On a clean clone with an empty home
-it took 8.8 minutes at four threads, beside the release run at eight
-(commit 607bf2b).
+it took 12.9 minutes at four threads (commit 9c00bba), and 8.8 minutes at
+607bf2b.
 
 `make rds_part` and `make rds_top` carry each level to GDS, each through a
 last clock, setup and hold repair on its routed database (`flow/eco.tcl`). `make signoff`
