@@ -205,24 +205,41 @@ views: $(PART_VIEW_FILES)
 # the top was built and signed off with; the top's are written from its final
 # database, one corner a session.
 HANDOFF := build/handoff
-handoff_copies = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v _func.sdc _shift.sdc _slow.spef _typ.spef _fast.spef)
+handoff_copies = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v _slow.spef _typ.spef _fast.spef)
 handoff_models = $(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typ.lib _fast.lib)
+handoff_constraints = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 
 define handoff_copy
-build/$(1)/handoff.key: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef flow/scale_spef.py \
-  constraints/$(1)_func.sdc constraints/$(1)_shift.sdc
+build/$(1)/handoff.key: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef flow/scale_spef.py
 $(call handoff_copies,$(1)) &: build/$(1)/handoff.key
-	@echo "== $(1): hand-off layout, netlist, constraints and parasitics"
+	@echo "== $(1): hand-off layout, netlist and parasitics"
 	mkdir -p $(HANDOFF)/$(1)
 	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(HANDOFF)/$(1)/
 	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_slow.spef --factor 1.12
 	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_typ.spef --factor 1.0
 	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_fast.spef --factor 0.88
 endef
 $(eval $(call handoff_copy,rds_part))
 $(eval $(call handoff_copy,rds_top))
+
+# Constraints of each mode and corner for integration, which need no Tcl of
+# the sign-off command. Each port delay counts from the clock's edge, with the
+# arrival at the register that sign-off takes as the reference added in.
+# $(1) is the level and $(2) the block views that it reads.
+define handoff_sdc
+build/$(1)/handoff_sdc.key: build/$(1)/final.odb $(filter %.spef,$(call handoff_copies,$(1))) flow/handoff_sdc.tcl \
+  $(COMMON) flow/$(1)/settings.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2)
+$(call handoff_constraints,$(1)) &: build/$(1)/handoff_sdc.key
+	@echo "== $(1): hand-off constraints with the clock reference as numbers"
+	for mode in func shift; do for corner in slow typ fast; do \
+	  LEVEL=$(1) OUT=build/$(1) HANDOFF=$(HANDOFF)/$(1) MODE=$$$$mode CORNER=$$$$corner \
+	    $(OPENROAD) flow/handoff_sdc.tcl > build/$(1)/handoff_sdc_$$$${mode}_$$$$corner.log || exit 1; \
+	  grep '^handoff_sdc:' build/$(1)/handoff_sdc_$$$${mode}_$$$$corner.log; \
+	done; done
+endef
+$(eval $(call handoff_sdc,rds_part,))
+$(eval $(call handoff_sdc,rds_top,$(PART_VIEW_FILES)))
 
 build/rds_part/handoff_models.key: $(PART_VIEW_FILES)
 $(call handoff_models,rds_part) &: build/rds_part/handoff_models.key
@@ -241,8 +258,8 @@ $(HANDOFF_TOP_MODELS) &: build/rds_top/handoff_models.key
 	  grep '^handoff:' build/rds_top/handoff_$$corner.log; \
 	done
 
-handoff: $(foreach level,rds_part rds_top,$(call handoff_copies,$(level))) $(call handoff_models,rds_part) \
-  $(HANDOFF_TOP_MODELS)
+handoff: $(foreach level,rds_part rds_top,$(call handoff_copies,$(level)) $(call handoff_constraints,$(level))) \
+  $(call handoff_models,rds_part) $(HANDOFF_TOP_MODELS)
 
 # The top's clock structure as the tree stage left it
 build/rds_top/5_cts_clock.txt: build/rds_top/5_cts.odb

@@ -375,6 +375,50 @@ zero closes hold inside the block for input data that changes right at that
 mean arrival, and on the outputs it assumes a capture flop with no hold time
 and no wire.
 
+The hand-off SDC gives these budgets as delays from the clock's edge at the
+pin, one file for each mode and corner. The mean arrival is taken at the
+register nearest it, the one that sign-off takes, and that register's
+arrival is added to the input delays and subtracted from the output delays,
+the late arrival in the ``-max`` delays and the early one in the ``-min``
+delays. The registers and their arrivals are the same in both modes.
+
+.. list-table:: Reference arrivals in the hand-off SDC (run T14)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Register
+     - Early, late
+   * - ``core_clk``
+     - slow
+     - ``u_rx8.word[31]``
+     - 3.713, 4.103 ns
+   * - ``core_clk``
+     - typ
+     - ``u_rx7.lnk_object[22]``
+     - 2.349, 2.597 ns
+   * - ``core_clk``
+     - fast
+     - ``u_top_regs.errors[64]``
+     - 1.590, 1.758 ns
+   * - ``ring_clk``
+     - slow
+     - ``u_bridge.g_entry[0].stored_data[8]``
+     - 0.872, 0.963 ns
+   * - ``ring_clk``
+     - typ
+     - ``u_bridge.g_entry[0].stored_data[3]``
+     - 0.554, 0.613 ns
+   * - ``ring_clk``
+     - fast
+     - ``u_bridge.g_entry[2].stored_data[13]``
+     - 0.370, 0.409 ns
+
+At the slow corner in the functional mode, for example, the ``rx`` inputs
+get 7.403 ns (3.3 + 4.103) after the ``core_clk`` edge for ``-max`` and
+3.713 ns for ``-min``, and the ``tx`` outputs get -0.303 ns (3.8 - 4.103)
+and -3.713 ns.
+
 Inside the block the partitions have budgets of their own, 3.0 ns in and
 3.0 ns out, counted the same way (see the specification, Budgets, Partition
 port budgets). The chip does not see them.
@@ -420,13 +464,13 @@ Modes and scan
      - 0
      - 7.485 ns
      - 50 ns
-     - ``rds_top_func.sdc``
+     - ``rds_top_func_CORNER.sdc``
    * - shift
      - 1
      - 1
      - 50 ns
      - 50 ns
-     - ``rds_top_shift.sdc``
+     - ``rds_top_shift_CORNER.sdc``
 
 Tie or drive ``scan_en`` and ``scan_mode`` low in the chip's functional mode.
 Both are static in each mode. Every flop is a scan flop, and the clock gates
@@ -496,14 +540,24 @@ fails when any input is missing.
      - Final netlist
    * - ``rds_top_slow.spef``, ``_typ.spef``, ``_fast.spef``
      - Parasitics of the top's own nets at each corner
-   * - ``rds_top_func.sdc``, ``rds_top_shift.sdc``
-     - Constraints of the two modes, as sign-off reads them
+   * - ``rds_top_func_slow.sdc``, ``_typ.sdc``, ``_fast.sdc``, and the same for ``shift``
+     - Constraints of each mode at each corner, with the port budgets counted from the clock's edge (see Port budgets)
    * - ``rds_top_slow.clock``, ``_typ.clock``, ``_fast.clock``
      - Insertion delay of each clock at the top's own registers
 
 The partition's folder holds the same views of ``rds_part``, apart from the
 insertion delay files. You need them only for a flat analysis, in which the
 partition's SPEF is read once for each of ``u_part0`` to ``u_part3``.
+
+Each SDC is written by ``flow/handoff_sdc.tcl`` from the level's SDC in
+``constraints/`` in an OpenROAD session that reads the final database and
+the hand-off SPEF of one corner as sign-off reads them. It needs no Tcl of
+the sign-off command. It sets every clock propagated and the analysis to
+on-chip variation, as sign-off does. ``make handoff-timing`` times each level
+in a fresh OpenSTA session for every mode and corner from the netlist, the
+SPEF, the SDC and, for the top, the partition's models. On the views of runs
+T14 and P12 the worst setup and hold slack and the slack of every endpoint
+were within 0.2 ps of sign-off's.
 
 Each Liberty model is written in an OpenROAD session that loads only its own
 corner, because with several corners loaded every model gets the slow
@@ -529,7 +583,7 @@ Limits of the views
   The partitions are timed inside the model through their own abstracted
   models.
 - The shift mode has no model. Time it flat with the netlist, the SPEF and
-  ``rds_top_shift.sdc``.
+  ``rds_top_shift_CORNER.sdc``.
 - The clock pins of the top's models take a sharp edge. A slower edge at the
   pin adds delay that the models do not contain.
 - The partition's models are those that the top was built and signed off
@@ -543,10 +597,13 @@ Limits of the views
 - The netlist has no supply pins. It instantiates ``rds_part``, whose netlist
   is in the partition's folder, the SRAM ``RM_IHPSG13_2P_256x32_c2_bm_bist``,
   and the fill and antenna cells.
-- The SDC files source the sign-off command's own Tcl for the procedure
-  ``at_mean_arrival``, which sets the clock reference of the port delays
-  (see Port budgets). Your timing set-up must provide that procedure or
-  replace those lines with its own reference.
+- Each SDC holds only at its own corner, because the reference arrival in
+  its port delays differs by corner. Read it with the Liberty and SPEF of
+  the same corner. The figures are those of the final layout, and a
+  changed layout needs new SDC files from ``make handoff``.
+- Sign-off also times recovery, removal and clock gating checks. OpenSTA
+  does so by default (``sta_recovery_removal_checks_enabled`` and
+  ``sta_gated_clock_checks_enabled``), and other timers may need them set.
 - The SRAM's fast Liberty is characterised at -55 C, and the standard cells'
   at -40 C. The models take each as the kit gives it.
 

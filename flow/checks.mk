@@ -13,13 +13,15 @@ FLAT_TIMING_ARGS ?=
 PARTITION_AREA_ARGS ?=
 RC_FIT_ARGS ?=
 STAGE_MARGINS_ARGS ?=
+HANDOFF_TIMING_ARGS ?=
 
 .PHONY: checks scan-shift scan-shift-rds_part scan-shift-rds_top four-state four-state-rds_part four-state-rds_top \
   four-state-synth four-state-synth-rds_part four-state-synth-rds_top clock-skew flat-timing partition-area \
-  rc-fit rc-check stage-margins test-checks
+  rc-fit rc-check stage-margins handoff-timing test-checks
 
 # Run every check before failing, so that one miss hides no other.
-CHECKS = scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check stage-margins
+CHECKS = scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check stage-margins \
+  handoff-timing
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
@@ -67,9 +69,13 @@ rc-check:
 stage-margins:
 	$(PYTHON) scripts/stage_margins.py $(STAGE_MARGINS_ARGS)
 
+# each level from its hand-off views against sign-off's timing
+handoff-timing:
+	$(PYTHON) scripts/handoff_timing.py $(HANDOFF_TIMING_ARGS)
+
 # the checks' own tests, on broken copies of real inputs
-# Run all six before failing, so that one missing input hides no other test.
+# Run them all before failing, so that one missing input hides no other test.
 CHECK_TESTS = test_scan_shift test_four_state test_clock_skew test_flat_timing test_partition_area \
-  test_stage_margins test_rc_fit
+  test_stage_margins test_rc_fit test_handoff_timing
 test-checks:
 	@status=0; for test in $(CHECK_TESTS); do $(PYTHON) scripts/$$test.py || status=1; done; exit $$status

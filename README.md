@@ -133,7 +133,7 @@ integration guide. What goes with it:
 | Timing models | `LEVEL_slow.lib`, `_typ.lib`, `_fast.lib` | as the abstract, one corner an OpenROAD session |
 | Netlist | `LEVEL.v` | copy of `build/LEVEL/final.v` |
 | Parasitics | `LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | `build/LEVEL/final.spef` with capacitance times 1.12, 1.0 and 0.88 (`flow/scale_spef.py`) |
-| Constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc` | copies of `constraints/`, as sign-off reads them |
+| Constraints | `LEVEL_MODE_CORNER.sdc` (`func` and `shift` at `slow`, `typ` and `fast`) | `constraints/` with the port budgets' clock reference as numbers, one mode and corner an OpenROAD session (`flow/handoff_sdc.tcl`) |
 | Insertion delay | `rds_top_slow.clock`, `_typ.clock`, `_fast.clock` | `flow/handoff.tcl` |
 
 The SPEF files scale the final extraction instead of copying sign-off's, so
@@ -145,6 +145,18 @@ SDC's driving cell removed from the clock ports. The partition's models
 measure `core_clk` with the trunk's 0.08 ns slew at the pin (1.860 ns mean
 insertion at the slow corner, run P12). `make handoff` wrote both levels'
 views at the end of the release run.
+
+The SDC in `constraints/` counts the port budgets from the register nearest
+the mean clock arrival, which `at_mean_arrival` of the sign-off command's
+installed Tcl finds in each timing session. Chip integration has no such
+Tcl, so the hand-off SDC gives that register's arrival as numbers in the
+port delays, one file for each mode and corner (integration guide, Port
+budgets). `make handoff-timing` (`scripts/handoff_timing.py`) times each
+level from the hand-off netlist, SPEF and SDC in a fresh `sta` session for
+every mode and corner, the top with the partition's models, and fails where
+the worst setup or hold, or any endpoint's slack, differs from sign-off's by
+more than 5 ps. On the views of runs P12 and T14 the largest difference was
+0.2 ps.
 
 ## Status
 
