@@ -42,11 +42,15 @@ export BLOCK_VIEWS := $(PART_VIEWS)
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
-# a fresh checkout reruns nothing that build/ already has.
+# a fresh checkout reruns nothing that build/ already has. Each key also holds
+# the thread count and the tools' versions, since a stage repeats exactly only
+# with both the same.
+TOOL_KEY := threads=$(THREADS) openroad=$(strip $(shell openroad -version 2>/dev/null)) \
+  yosys=$(strip $(shell yosys -V 2>/dev/null))
 .SECONDARY:
 FORCE:
 %.key: FORCE
-	@$(PYTHON) flow/stage_key.py $@ $(filter-out FORCE,$^) --text "$(KEY_TEXT)"
+	@$(PYTHON) flow/stage_key.py $@ $(filter-out FORCE,$^) --text "$(KEY_TEXT)" --text "$(TOOL_KEY)"
 
 # cell lists
 kit: $(KIT)/cells.tcl
@@ -80,7 +84,7 @@ build/$(1)/3_pdn.odb: build/$(1)/3_pdn.key
 	@echo "== $(1): power grid"
 	LEVEL=$(1) OUT=build/$(1) $(OPENROAD) flow/$(1)/pdn.tcl > build/$(1)/pdn.log
 
-build/$(1)/4_place.key: build/$(1)/3_pdn.odb flow/place.tcl flow/scan.tcl $(COMMON) \
+build/$(1)/4_place.key: build/$(1)/3_pdn.odb flow/place.tcl flow/scan.tcl flow/spares.tcl flow/spares.json $(COMMON) \
   flow/$(1)/settings.tcl constraints/$(1)_func.sdc $(2)
 build/$(1)/4_place.odb: build/$(1)/4_place.key
 	@echo "== $(1): placement and scan stitching"

@@ -6,8 +6,10 @@ and who received only the requirements and the plan. They worked concrete
 cases through it and reported the faults that they could show, each with its
 failing case. A second review of the plan added cases 8 to 13. The clock
 distribution was redesigned as roots balanced on routed wires, and a third
-review of that section, with the requirements, added cases 14 to 20. Every fix
-is in the specification, and no requirement was eased.
+review of that section, with the requirements, added cases 14 to 20. For
+release 1.2 a fresh review of the requirements, the Spare cells section and
+the plan for the routed repair added cases 21 to 29. Every fix is in the
+specification, and no requirement was eased.
 
 The runs named below are runs of the top-level testbench (``+test=NAME``),
 unless a unit bench or a script is named.
@@ -121,6 +123,51 @@ unless a unit bench or a script is named.
      - low
      - The flow repairs hold at the top in both modes at global route and on the routed database, and flat timing judges both levels together at the fast corner.
      - ``scripts/flat_timing.py`` on T14 with P12: hold +0.050 ns at the fast corner in both modes, and setup and hold met in both modes at both corners
+   * - 21
+     - A free spare flop is a scan flop on no chain, with its scan enable tied low. The project's scan checks counted every such flop as a register on no chain (eight in the first placement with spares), so the partition's scan check failed.
+     - high
+     - A free spare flop stays off the chains while its data, scan and reset pins are on its island's tie nets, and both scan checks pass it only then. A used spare joins the nearest chain (Spare cells).
+     - ``scripts/check_scan.py`` and ``scripts/scan_shift.py`` on both levels of the release run
+   * - 22
+     - A long new net to a spare breaks the antenna rule, and a diode would be a new cell, so the change is no longer metal-only. At the top, a partition output wired to a spare has no diode beside the spare at all.
+     - high
+     - Each island holds two diodes with open pins, and a long new net gets a jumper to a higher metal or one of these diodes (Spare cells).
+     - ``scripts/spare_report.py`` counts the diodes. A metal-only ECO is not yet run
+   * - 23
+     - A build folder made with other threads or tools has equal stage keys, so a rebuild of the release base reuses it, and an ECO draws metal for a base that differs from the released one.
+     - high
+     - Every stage key holds the thread count and the versions of OpenROAD and Yosys. The release record gives each level's base digest, and an ECO checks the rebuilt base against it (Release base).
+     - ``scripts/base_digest.py`` fails on a copy of a final DEF with one cell moved
+   * - 24
+     - A cell resized in place keeps its pins' ids and its origin, but its pin shapes move. The routed repair found changed nets by pins and origins only, so under the new routing such a cell's nets would keep wires that end on the old pin shapes.
+     - high
+     - The routed repair also routes every net of a cell whose master changed (Routed repair).
+     - the routed repair of the release run, with DRC and LVS at sign-off
+   * - 25
+     - Held wires over the room that a new cell takes can cover its pin access, and the router may not move them.
+     - medium
+     - The routed repair also routes the held nets with a shape over a new or resized cell (Routed repair).
+     - the routed repair of the release run, with DRC at sign-off
+   * - 26
+     - Islands placed by the logic's mean left the partition's north-east and the top's east end far from any spare: 44 partition cells beyond 400 um, and about 1,100 um at the top's south band.
+     - medium
+     - Islands follow the middle of each cluster's Manhattan extent after the mean, the top's east end has an island of its own, and the limits are 500 um in the partition and 1,000 um at the top.
+     - ``scripts/spare_report.py`` on both levels of the release run
+   * - 27
+     - A spare flop put into a chain makes a new scan hop with no delay, and scan hops already need hold buffers.
+     - medium
+     - Each island holds a delay cell for that hop, and the ECO's sign-off times the new paths at both corners.
+     - ``scripts/spare_report.py`` counts the delay cells. A metal-only ECO is not yet run
+   * - 28
+     - The spare report failed once any spare was used, since it asked for the full count free.
+     - low
+     - The report asks that free and used spares add up to the count placed, and that each type keeps at least one free.
+     - ``scripts/test_spare_report.py``
+   * - 29
+     - Every top spare flop was on ``core_clk``, so a change in the ring side would need a clock change.
+     - low
+     - One west-end island's flop is on ``ring_clk``.
+     - ``scripts/spare_report.py`` on the top of the release run
 
 Notes that are not faults were also raised. The arrival order at a chain
 follows the phases, so the specification lists it per region. A link with 52

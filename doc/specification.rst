@@ -567,7 +567,9 @@ only on TopMetal1 between its straps.
 Clock distribution
 ------------------
 
-``core_clk`` enters on the west edge at the north corner. A trunk of clock
+``core_clk`` enters on the west edge at the north corner. Each clock pin
+drives one buffer beside it, so that the pin presents one cell's input to
+the driving cell. A trunk of clock
 buffers (drive 16, one every 1,000 um) runs east in the north band at
 y = 1,225 um to the partition array's centre and splits twice, with equal
 lengths, to the four partitions' clock pins at their north centres. Every
@@ -589,7 +591,15 @@ of its own, so that it sees as many stages as its neighbours. A clock gate
 stands at the centre of its own registers. A gate whose registers lie in more
 than one region is cloned in each of them, with the same enables, and each
 register then joins the clone whose registers' centre lies nearest, so that a
-register near a region's edge stays with its neighbours.
+register near a region's edge stays with its neighbours. Before the tree builder runs, the flow
+clusters the registers of every tree net into leaves of at most eight within
+60 um, each leaf buffer at its registers' centre, and the builder builds the
+tree above those leaves. The builder clusters only nets of more than 200
+sinks, and on the smaller region nets it left registers on leaf wires of up
+to 850 um. The top node's
+registers and gates within 500 um of its others hang on the root of the
+region that holds most of them (south_0), so that its paths share the tree
+down to that root.
 
 The delay that brings a region to the partitions' registers is made of
 buffers of drive 4 (0.15 ns each at the slow corner), not of wire. A chain
@@ -610,7 +620,10 @@ current partition's slow view gives. The view measures it with the SDC's
 driving cell on ``core_clk`` cleared and the clock entering at the trunk's
 slew at the pin, 0.08 ns. Each bank gets a buffer of its own, fed from the
 free-running net whose arrival comes nearest 0.6 ns ahead of the registers'
-mean.
+mean. Its arrival is then set to 0.6 ns ahead of the target, within half a
+buffer, by delay buffers ahead of the bank's buffer, at the placement
+estimate and in each routed pass, on the latency midway between early and
+late as for the registers.
 
 Inside a partition the tree builder clusters the registers in leaves of at
 most eight, and the clock-tree stage delays the leaves that come early on
@@ -650,6 +663,188 @@ registers, so they do not limit the insertion delay.
 The clock-tree stage writes the latency of every group at its root from
 global route (``5_cts_roots.rpt``) and the clock's structure, which
 ``flow/clock_picture.py`` draws.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a late change of function can be made
+in the metal and via layers alone, on a base whose cells and places stay as
+released. Spares stand in islands, each with the same mix, and the mix builds
+a small control change from approved cells only.
+
+.. list-table:: Spare island
+   :header-rows: 1
+
+   * - Cell
+     - Per island
+     - Use
+   * - ``sg13g2_nand2_1``
+     - 2
+     - decode, enables
+   * - ``sg13g2_nor2_1``
+     - 2
+     - decode, enables
+   * - ``sg13g2_a21oi_1``
+     - 1
+     - read multiplexer, set and clear terms
+   * - ``sg13g2_o21ai_1``
+     - 1
+     - read multiplexer, set and clear terms
+   * - ``sg13g2_mux2_1``
+     - 1
+     - write enable of a register bit
+   * - ``sg13g2_xor2_1``
+     - 1
+     - address compare, parity
+   * - ``sg13g2_inv_2``
+     - 2
+     - polarity, drive
+   * - ``sg13g2_buf_2``
+     - 1
+     - drive, repair
+   * - ``sg13g2_tiehi``, ``sg13g2_tielo``
+     - 1 each
+     - constants of the new logic
+   * - ``sg13g2_dlygate4sd3_1``
+     - 1
+     - hold on a new scan hop or a short new path
+   * - ``sg13g2_antennanp``
+     - 2
+     - antenna diode for a long new net
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - register bit with reset and scan
+
+The count is sized from a register-decode change of the partition node,
+the most likely late change. A new four-bit control register at a free
+address needs an address compare of eight bits (about eight gates), a write
+strobe, four write-enable multiplexers, four flops and about four gates into
+the read multiplexer, so about 20 gates and 4 flops. The partition carries
+twice that: 8 islands, which give 88 gates, 8 flops, 8 delay cells, 16 tie
+cells and 16 diodes, 136 spares with 32 tie-offs. The top carries 11 islands
+(121 gates and 11 flops, 187 spares with 44 tie-offs), since its node,
+receivers and timer are spread over the bands. The spares are less than 1%
+of each level's logic cells, and with their tie-offs 0.13% of the
+partition's core area. Utilisation figures give the logic and the spares
+apart, and the partition's 52% is the logic's.
+
+.. list-table:: Spare islands
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Regions
+     - Largest distance from a logic cell to a spare of each type
+   * - ``rds_part``
+     - 8
+     - the whole core, which puts them in the logic beside the banks and the sort chains
+     - 500 um
+   * - ``rds_top``
+     - 11
+     - one in the north band above each partition, four along the south band, one in the east end and two in the west end
+     - 1,000 um
+
+The islands are placed by ``flow/spares.tcl`` after global placement and
+scan stitching. The logic cells of each region are clustered around as many
+centres as the region has islands, first by their mean and then by the
+middle of each cluster's Manhattan extent, which lowers the largest distance
+to an island. Each island is placed at the logic cell nearest its centre, so
+an island never lands on a macro. The east end's cells still sit over
+partition 3 after global placement, so its island is placed at the end's
+middle. Detailed
+placement then legalises the islands with the rest, and from there on they
+keep their places, because the routed repair locks every cell it does not
+add or resize. Spares are named ``spare_<island>_<index>``, their tie-offs
+``spare_<island>_tieoff_<index>``, and the tie nets
+``spare_<island>_tie_<index>``. The mix and the counts are kept in
+``flow/spares.json``, which the placement and the report read.
+
+Every input of a spare is tied low by a tie-off of its own island that drives
+at most seven inputs, within the kit's fanout limit of eight, and every output
+is left open. The diodes' pins are left open too. The gates and tie-offs are set dont_touch, so that no repair
+sizes, moves or removes them. The flops are not, because a dont_touch sink
+stops the tree builder. A spare flop's clock pin joins the clock port's net at
+placement, so the tree builder clusters and balances it with the registers of
+its region, and it needs no clock change when it is used. At the top, the
+flop of the northern west-end island is on ``ring_clk`` for a change in the
+ring side of the bridge, and every other spare flop is on ``core_clk``. Its reset, data,
+scan data and scan enable are tied low, so it is held in reset with its
+output at 0 and toggles nothing but its clock pin. It is on no scan chain.
+
+An ECO takes the nearest free spare of each type it needs, moves its inputs
+from the tie net to the new logic's nets and connects its output. A spare
+flop used as a register gets its reset from the reset net of the registers
+it joins, and it enters the scan chain of its nearest neighbour: it is placed
+between two adjacent registers of that chain (the first one's ``Q`` to its
+``SCD``, its ``Q`` to the second one's ``SCD``), and its ``SCE`` joins the
+scan enable net. The island's delay cell goes into the new hop if its hold
+needs it. The shift check then covers it with the rest of the chain, and the
+project's scan checks pass a spare flop off the chains only while its data,
+scan and reset pins are on its island's tie nets.
+A long new net that breaks the antenna rule gets a jumper to a higher metal
+or one of its island's diodes, never a new cell. Only the changed nets are
+routed (see Routed repair), so cells, places and fill stay, and sign-off's
+frozen check with the released routed database as its start confirms a
+metal-only change. The ECO's sign-off then times every new path at both
+corners like any other.
+
+``scripts/spare_report.py`` (``make spare-report``) reports each level's spares
+from its final layout: the count by type, free and used, and for each type
+the largest distance from any logic cell to the nearest free spare of that
+type. It fails when the free and used spares of a type do not add up to the
+count placed, when a type has no free spare left, when a distance is over the
+level's limit, or when a free spare's input is not tied (a flop's clock pin
+must be on a clock instead).
+
+Routed repair
+-------------
+
+Each level's routed database gets one last repair at sign-off's extraction
+(``flow/eco.tcl``, stage ``7_eco``). It extracts the routed wires, scales
+them to sign-off's capacitance at each corner, balances the clock groups
+(top) or the early leaves (partition) on the extracted wires, buffers any
+clock pin whose slew is over 0.17 ns at the slow corner, and repairs setup
+and then hold. Every cell that it neither adds nor resizes is locked while the
+new and resized cells are legalised, so no other cell moves.
+
+The repair routes only the nets whose pins changed or moved, and any net that
+the router must take up with them. Every other net keeps its wires, so a
+small repair changes only the shapes of its own nets. Routing the changed
+nets in the routed session fails for two causes, and each is met at its
+cause. The router writes wrong-way jogs to pins off the 0.48 um Metal2 track
+grid (the banks' pins stand 0.51 um apart and no placement puts them on the
+grid) and cannot read them back (DRT-1010). With those nets taken up as well,
+it breaks the nets that it rips up on its way (DRT-0206). The held nets are
+therefore given to the router as fixed shapes it may not rip up, the changed
+nets are routed among them, and only the changed nets' new wiring is written
+back into the database. Antenna diodes that the new wires need are added on
+those nets alone. Fill is taken out only where a new or resized cell needs
+the room, and put back there.
+
+Sign-off's frozen check, with the level's routed database before the repair
+(``7_route.odb``) as its start, counts the cells added, resized and removed
+and the nets rerouted, and the stage reports the metal and via layers on
+which any shape changed. The stage margins check shows that no endpoint that
+meets the global-route margin fails once routed.
+
+Release base
+~~~~~~~~~~~~
+
+A release's routed databases are the start of the next metal-only change.
+They are not kept in the repository: they are rebuilt from the release's
+commit by ``make rds_part rds_top THREADS=8`` in an empty build folder, since
+every stage repeats exactly at a fixed thread count. Each stage's key holds
+the thread count and the versions of OpenROAD and Yosys, so a build folder
+made with other threads or tools is not taken for the release's. The start
+of an ECO on release 1.2 is ``build/rds_part/final.odb`` and
+``build/rds_top/final.odb`` of that build, named the 1.2 base of each level,
+with ``final.def`` beside each for the scratch session that holds the other
+nets. The release's run record gives each level's base digest, a hash of
+every cell's name, master, place and orientation in ``final.def`` made by
+``scripts/base_digest.py``. An ECO first checks the rebuilt base against it
+(``--expect``) and stops on a difference. The ECO's sign-off names the base
+as its frozen start, and its equivalence check names the resynthesised
+netlist.
 
 Budgets
 -------

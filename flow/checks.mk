@@ -14,14 +14,15 @@ PARTITION_AREA_ARGS ?=
 RC_FIT_ARGS ?=
 STAGE_MARGINS_ARGS ?=
 HANDOFF_TIMING_ARGS ?=
+SPARE_REPORT_ARGS ?=
 
 .PHONY: checks scan-shift scan-shift-rds_part scan-shift-rds_top four-state four-state-rds_part four-state-rds_top \
   four-state-synth four-state-synth-rds_part four-state-synth-rds_top clock-skew flat-timing partition-area \
-  rc-fit rc-check stage-margins handoff-timing test-checks
+  rc-fit rc-check stage-margins spare-report spare-report-rds_part spare-report-rds_top base-digest handoff-timing test-checks
 
 # Run every check before failing, so that one miss hides no other.
 CHECKS = scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check stage-margins \
-  handoff-timing
+  spare-report base-digest handoff-timing
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
@@ -69,13 +70,25 @@ rc-check:
 stage-margins:
 	$(PYTHON) scripts/stage_margins.py $(STAGE_MARGINS_ARGS)
 
+# spare cell counts, tie-offs and distances from the logic, on each level's final DEF
+spare-report: spare-report-rds_part spare-report-rds_top
+spare-report-rds_part:
+	$(PYTHON) scripts/spare_report.py rds_part $(SPARE_REPORT_ARGS)
+spare-report-rds_top:
+	$(PYTHON) scripts/spare_report.py rds_top $(SPARE_REPORT_ARGS)
+
+# digest of each level's cells and places, the base of a metal-only change
+base-digest:
+	$(PYTHON) scripts/base_digest.py build/rds_part/final.def
+	$(PYTHON) scripts/base_digest.py build/rds_top/final.def
+
 # each level from its hand-off views against sign-off's timing
 handoff-timing:
 	$(PYTHON) scripts/handoff_timing.py $(HANDOFF_TIMING_ARGS)
 
 # the checks' own tests, on broken copies of real inputs
-# Run them all before failing, so that one missing input hides no other test.
+# Run every test before failing, so that one missing input hides no other test.
 CHECK_TESTS = test_scan_shift test_four_state test_clock_skew test_flat_timing test_partition_area \
-  test_stage_margins test_rc_fit test_handoff_timing
+  test_stage_margins test_rc_fit test_spare_report test_base_digest test_handoff_timing
 test-checks:
 	@status=0; for test in $(CHECK_TESTS); do $(PYTHON) scripts/$$test.py || status=1; done; exit $$status

@@ -139,24 +139,37 @@ proc centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
 }
 
-# Report timing and size to a stage's report file.
+# Report timing and size to a stage's report file. Spare cells and their
+# tie-offs are counted apart from the logic.
 proc report_stage {stage {extra {}}} {
   set report [open $::out/$stage.rpt w]
   set block [ord::get_db_block]
   set area 0.0
   set cells 0
+  set spare_area 0.0
+  set spares 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} {
       continue
     }
-    incr cells
-    set area [expr {$area + [$master getWidth] * [$master getHeight] / 1e6}]
+    set cell_area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
+      set spare_area [expr {$spare_area + $cell_area}]
+    } else {
+      incr cells
+      set area [expr {$area + $cell_area}]
+    }
   }
+  lassign [utilisation] logic spare
   puts $report "stage $stage"
   puts $report "cells $cells"
   puts $report [format "cell_area_um2 %.0f" $area]
-  puts $report [format "utilisation_pct %.1f" [utilisation]]
+  puts $report [format "utilisation_pct %.1f" $logic]
+  puts $report "spare_cells $spares"
+  puts $report [format "spare_area_um2 %.0f" $spare_area]
+  puts $report [format "spare_utilisation_pct %.2f" $spare]
   puts $report [format "setup_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
   puts $report [format "setup_tns_ns %.3f" [sta::time_sta_ui [sta::total_negative_slack_cmd max]]]
   puts $report [format "hold_wns_ns %.3f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
@@ -168,19 +181,27 @@ proc report_stage {stage {extra {}}} {
   puts [exec cat $::out/$stage.rpt]
 }
 
-# Standard cells and macros over the core, in percent.
+# Standard cells and macros over the core, in percent, for the logic and the
+# spare cells apart.
 proc utilisation {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set used 0.0
+  set spare 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isFiller]} {
       continue
     }
-    set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+    set cell_area [expr {double([$master getWidth]) * [$master getHeight]}]
+    if {[string match spare_* [$inst getName]]} {
+      set spare [expr {$spare + $cell_area}]
+    } else {
+      set used [expr {$used + $cell_area}]
+    }
   }
-  return [expr {100.0 * $used / (double([$core dx]) * [$core dy])}]
+  set core_area [expr {double([$core dx]) * [$core dy]}]
+  return [list [expr {100.0 * $used / $core_area}] [expr {100.0 * $spare / $core_area}]]
 }
 
 # Arrival of one clock at its registers at each corner: count, earliest,

@@ -10,6 +10,11 @@ write_db $out/4_1_global.odb
 source flow/scan.tcl
 stitch_scan
 
+# Place the spare islands among the placed logic, after the chains are
+# stitched, so that no spare flop joins a chain.
+source flow/spares.tcl
+place_spares $spare_regions
+
 # Buffer every port but the clock, with the buffers at the pins.
 buffer_ports
 

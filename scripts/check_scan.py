@@ -212,12 +212,25 @@ def synchroniser_seconds(facts, network):
     return seconds
 
 
+def free_spare_flop(name, inst):
+    """A spare flop whose data, scan and reset pins all sit on its island's tie nets."""
+    if not re.fullmatch(r"spare_\d+_\d+", name):
+        return False
+    pins = [inst["pins"].get(pin) for pin in ("D", "SCD", "SCE", "RESET_B")]
+    return all(net is not None and re.fullmatch(r"spare_\d+_tie_\d+", net) for net in pins)
+
+
 def judge(level, facts):
     """Trace every chain from its scan input and return the failures, with notes."""
     network = Network(facts)
     instances = facts["instances"]
     registers = {name for name, inst in instances.items() if "SCD" in inst["pins"] or
                  (re.match(r"sg13g2_s?df", inst["master"]) and "SCD" not in inst["pins"])}
+
+    # Free spare flops stay off the chains, held in reset with every input
+    # but the clock on their island's tie nets. A used one must be on a chain.
+    spares = {name for name in registers if free_spare_flop(name, instances[name])}
+    registers -= spares
     expected = CHAINS[level]
     seconds = synchroniser_seconds(facts, network)
     failures, notes = [], []
@@ -299,7 +312,8 @@ def judge(level, facts):
     extra = sorted(port for port in facts["ports"] if re.fullmatch(r"scan_in\[\d+\]", port) and bus_index(port) >= len(expected))
     if extra:
         failures.append(f"scan inputs beyond the specification's chains: {extra}")
-    notes.append(f"{len(registers)} scan registers, {len(seconds)} synchronisers")
+    notes.append(f"{len(registers)} scan registers, {len(seconds)} synchronisers, {len(spares)} free spare flops "
+                 "off the chains")
     return failures, notes
 
 

@@ -34,6 +34,8 @@ foreach inst [$block getInsts] {
     set kind macro
   } elseif {[$master isFiller]} {
     set kind fill
+  } elseif {[string match spare_* [$inst getName]]} {
+    set kind spare
   } else {
     set kind cell
   }
@@ -46,7 +48,7 @@ foreach inst [$block getInsts] {
     puts "PARTITION [$inst getName] [$inst getPlacementStatus] [microns [$inst getBBox]]"
   }
 }
-foreach kind {cell macro fill} {
+foreach kind {cell macro fill spare} {
   puts "AREA $kind [expr {[dict exists $counts $kind] ? [dict get $counts $kind] : 0}] \
     [format %.3f [expr {[dict exists $areas $kind] ? [dict get $areas $kind] : 0.0}]]"
 }
@@ -104,10 +106,12 @@ def report_partition(label, facts):
     x1, y1, x2, y2 = facts["core"]
     core = (x2 - x1) * (y2 - y1)
     percent = utilisation(facts)
-    cells, macros, fill = (facts["areas"][kind] for kind in ("cell", "macro", "fill"))
+    cells, macros, fill, spares = (facts["areas"][kind] for kind in ("cell", "macro", "fill", "spare"))
     say(f"{label}: core {x2 - x1:.2f} x {y2 - y1:.2f} um = {core:.0f} um2")
     say(f"{label}: {cells[0]} standard cells {cells[1]:.0f} um2, {macros[0]} macros {macros[1]:.0f} um2, "
         f"{fill[0]} fill and decap cells {fill[1]:.0f} um2 (not counted)")
+    say(f"{label}: {spares[0]} spare cells and tie-offs {spares[1]:.0f} um2 ({100.0 * spares[1] / core:.2f}%, "
+        "not counted)")
     say(f"{label}: utilisation {percent:.2f}%")
     return percent
 

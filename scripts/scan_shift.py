@@ -369,6 +369,15 @@ class Flat:
 
 # chains
 
+def free_spare_flop(leaf):
+    """A spare flop whose data, scan and reset pins all sit on its island's tie nets."""
+    _, name, pins = leaf
+    if not re.search(r"(^|/)spare_\d+_\d+$", name):
+        return False
+    return all(pins.get(pin) and re.search(r"(^|/)spare_\d+_tie_\d+$", pins[pin])
+               for pin in ("D", "SCD", "SCE", "RESET_B"))
+
+
 def synchroniser_instances(rtl):
     """Instance names of the synchroniser modules in the RTL."""
     names = set()
@@ -740,6 +749,12 @@ def main():
     chains = Chains(flat, args.level, synchroniser_instances(args.rtl))
     flops = [index for index, (cell, _, _) in enumerate(flat.leaves)
              if cell in cells and cells[cell].sequential and not cells[cell].clock_gate]
+
+    # Free spare flops stay off the chains, held in reset with every input
+    # but the clock on their island's tie nets. A used one must be on a chain.
+    spares = [index for index in flops if free_spare_flop(flat.leaves[index])]
+    flops = [index for index in flops if index not in set(spares)]
+    say(tool, f"{len(spares)} free spare flops off the chains")
     plain = [flat.leaves[index][1] for index in flops if not cells[flat.leaves[index][0]].scan()]
     judge.expect(not plain, "every flop is a scan flop", f"{len(plain)} are not, such as {', '.join(plain[:3])}")
     chained = set()

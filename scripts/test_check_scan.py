@@ -88,8 +88,15 @@ def end_without_reset(facts):
     connect(facts, last, "RESET_B", facts["instances"][tied]["pins"]["RESET_B"])
 
 
+def used_spare_off_chain(facts):
+    """Give a free spare flop a data net of the logic, leaving it off every chain."""
+    spare = next(name for name, inst in sorted(facts["instances"].items())
+                 if check_scan.free_spare_flop(name, inst))
+    connect(facts, spare, "D", facts["instances"][chain_order(facts, 0)[0]]["pins"]["Q"])
+
+
 BREAKS = [open_scan_input, branch, other_clock, swap_chain_ends, free_enable, split_synchroniser, invert,
-          end_without_reset]
+          end_without_reset, used_spare_off_chain]
 
 
 def main():

@@ -70,7 +70,16 @@ def other_clock(text, chains):
     return reconnect(text, chains[6][20], "CLK", "scan_mode"), r"FAIL chain 6 stays on core_clk"
 
 
-DAMAGE = [cut_chain, swap_between_chains, stuck_enable, other_clock]
+def used_spare_off_chain(text, chains):
+    """Give a free spare flop the data of a chain register, leaving it off every chain."""
+    spare = re.search(r"^[ \t]*sg13g2_sdfrbpq_1[ \t]+(spare_\d+_\d+)\s", text, re.M)
+    if not spare:
+        raise LookupError("no spare flop in the netlist")
+    net = connection(text, chains[0][0], "Q")
+    return reconnect(text, spare.group(1), "D", net), r"FAIL every one of \d+ flops is on a chain"
+
+
+DAMAGE = [cut_chain, swap_between_chains, stuck_enable, other_clock, used_spare_off_chain]
 
 
 # runs

@@ -41,6 +41,10 @@ set bank_halo_side 4.0
 # placement
 set place_density 0.55
 
+# spare islands over the whole core: box in um, island count and the clock
+# of each island's flop
+set spare_regions [list [list 0.0 0.0 $die_width $die_height 8 [lrepeat 8 core_clk]]]
+
 # Clock tree. Buffers stand 200 um apart on the tree's long wires, which
 # gave 0.23 ns of skew at placement against 0.33 ns at 100 um.
 set clock_ports {core_clk}

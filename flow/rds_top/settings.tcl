@@ -44,6 +44,22 @@ set bank_spacing 20.0
 # placement
 set place_density 0.55
 
+# Spare islands stand in the north band above each partition, along the
+# south band, in the east end and at the west end, where one island's flop
+# is on the ring clock. Each region is a box in um, its island count and the
+# clock of each island's flop.
+set spare_regions {}
+foreach index {0 1 2 3} {
+  set x [expr {$west_end + $index * ($part_width + $part_channel)}]
+  lappend spare_regions [list $x $part_band_top [expr {$x + $part_width}] $die_height 1 core_clk]
+}
+lappend spare_regions [list $west_end 0.0 $die_width $part_band_bottom 4 [lrepeat 4 core_clk]]
+# Global placement leaves some of the east end's cells a few microns over the
+# partition's edge, where legalisation then moves them.
+lappend spare_regions [list [expr {$die_width - $east_end - 10.0}] $part_band_bottom $die_width $part_band_top 1 \
+  core_clk]
+lappend spare_regions [list 0.0 0.0 $west_end $die_height 2 {core_clk ring_clk}]
+
 # Scan: eight core chains each run a segment of the top's loop, from the
 # west end round the bands, and then enter partition 0; the ring chain
 # snakes through the ring side of the bridge.
