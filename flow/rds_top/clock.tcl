@@ -101,7 +101,8 @@ clone_gates_by_region core_clk
 
 # Roots: each north region at its partition's branch end, the east end at
 # partition 3's, each south quarter at its branch end and the west end at
-# its own.
+# its own. The top node's registers all hang on the root that holds most of
+# them.
 set roots {}
 foreach index {0 1 2 3} {
   lappend roots north_$index [list [lindex $pins $index 0] $clock_trunk_y] [lindex $branches $index]
@@ -111,12 +112,37 @@ foreach {region point net} $south_roots {
   lappend roots $region $point $net
 }
 lappend roots west [list [expr {$west_end / 2.0}] $west_y] $west
+set clock_root_modules {u_top_regs}
 set region_nets [hang_clock_roots core_clk $roots]
+
+# Buffer the core clock's pin, with the trunk's rule.
+set pin_net [buffer_clock_pin core_clk $master]
+assign_ndr -ndr clock_trunk -net [$pin_net getName]
 
 # A tree below each root, below each clock gate and for the ring clock, at
 # most eight sinks a leaf since the kit's Liberty limits every fanout to
 # eight, clocks included.
 set trees [concat $region_nets [gated_clock_nets] [[[$block findBTerm ring_clk] getNet] getName]]
+
+# Cluster the registers of every tree net into leaves before the tree is
+# built. The tree builder clusters only nets of over 200 sinks, and left
+# registers of the smaller region nets on wires of up to 850 um, 0.07 ns after
+# every other register. Where it does cluster, one leaf of north_0 took
+# registers 550 um apart. The leaf nets go to the builder's own skip command,
+# so that it builds nothing below them, because set_cts_config -skip_nets
+# fails in this OpenROAD.
+set ::cluster_index 0
+foreach name $trees {
+  set net [$block findNet $name]
+  set count [llength [net_registers $net]]
+  if {$count > $clock_fanout} {
+    foreach leaf [cluster_clock_sinks $net $clock_fanout $clock_cluster_diameter] {
+      cts::set_skip_clock_nets $leaf
+    }
+  }
+}
+puts "clock: $::cluster_index leaf buffers"
+
 clock_tree_synthesis -clk_nets [join $trees] \
   -root_buf $clock_root_buffer -tree_buf $clock_tree_buffer \
   -sink_clustering_buffer $clock_leaf_buffer -buf_list $kit_clock_buffers \
@@ -127,6 +153,10 @@ clock_tree_synthesis -clk_nets [join $trees] \
 set ::split_index 0
 split_wide_clock_nets
 unmix_clock_nets
+
+# Buffer the ring clock's pin once its tree is built, since the tree builder
+# moved a buffer placed before it 370 um from the pin.
+buffer_clock_pin ring_clk $master
 detailed_placement
 
 # Delay the groups to the partitions' registers, in two passes at the
@@ -141,3 +171,5 @@ estimate_parasitics -placement
 
 # banks ahead of the registers
 clock_banks_early core_clk $clock_bank_advance
+trim_bank_clocks core_clk [partition_register_arrival core_clk] $clock_root_margin
+detailed_placement

@@ -110,6 +110,7 @@ proc clone_gates_by_region {port} {
   set block [ord::get_db_block]
   set root [[$block findBTerm $port] getNet]
   set cloned 0
+  set ::regional_gates {}
   foreach iterm [$root getITerms] {
     set gate [$iterm getInst]
     if {[$gate findITerm GCLK] eq "NULL" || [$iterm getMTerm] ne [[$gate getMaster] findMTerm CLK]} {
@@ -123,6 +124,9 @@ proc clone_gates_by_region {port} {
       }
     }
     set members [cluster_by_location $members]
+    if {[dict size $members] > 1} {
+      lappend ::regional_gates [$gate getName]
+    }
     set regions [lsort -command {apply {{a b} {upvar members members
       expr {[llength [dict get $members $b]] - [llength [dict get $members $a]]}}}} [dict keys $members]]
     foreach region $regions {
@@ -131,6 +135,7 @@ proc clone_gates_by_region {port} {
         set target $gate
       } else {
         set target [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$region"]
+        lappend ::regional_gates [$target getName]
         set net [odb::dbNet_create $block "[$output getName]_$region"]
         $net setSigType CLOCK
         foreach pin {GATE SCE CLK} {
@@ -180,6 +185,9 @@ proc hang_clock_roots {port roots} {
       dict lappend members [clock_region {*}[centre [$iterm getInst]]] $iterm
     }
   }
+  foreach module $::clock_root_modules {
+    set members [join_module_sinks $members $module 500.0]
+  }
   set ::clock_groups [dict create]
   set nets {}
   foreach {region point feed} $roots {
@@ -217,6 +225,120 @@ proc hang_clock_roots {port roots} {
     if {![dict exists $::clock_groups $region]} {
       error "clock: [llength $iterms] sinks of $port in region $region without a root"
     }
+  }
+  return $nets
+}
+
+# Move a module's sinks that lie within a reach of its sinks in the region
+# holding most of them into that region, other than its gates cloned by
+# region, so that the paths among its registers share the tree down to one
+# root. The top node's registers stood in the west end and in south_0, and
+# its worst path, launched from the west root and captured from south_0's,
+# had no common clock path to take the 5% derates off.
+proc join_module_sinks {members module reach} {
+  set own [dict create]
+  dict for {region iterms} $members {
+    foreach iterm $iterms {
+      set name [[$iterm getInst] getName]
+      if {[string match $module.* $name] && $name ni $::regional_gates} {
+        dict lappend own $region $iterm
+      }
+    }
+  }
+  if {[dict size $own] < 2} {
+    return $members
+  }
+  set home [lindex [lsort -integer -decreasing -stride 2 -index 1 [dict map {region iterms} $own {llength $iterms}]] 0]
+  set places [lmap iterm [dict get $own $home] {centre [$iterm getInst]}]
+  set moved 0
+  dict for {region iterms} $own {
+    if {$region eq $home} {
+      continue
+    }
+    set iterms [lmap iterm $iterms {
+      lassign [centre [$iterm getInst]] x y
+      set nearest [tcl::mathfunc::min {*}[lmap place $places {expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}}]]
+      expr {$nearest <= $reach ? $iterm : [continue]}
+    }]
+    dict set members $region [lmap iterm [dict get $members $region] {expr {$iterm in $iterms ? [continue] : $iterm}}]
+    dict lappend members $home {*}$iterms
+    if {![llength [dict get $members $region]]} {
+      dict unset members $region
+    }
+    incr moved [llength $iterms]
+  }
+  puts "clock: $moved sinks of $module joined its other sinks in $home"
+  return $members
+}
+
+# Register clock pins of a net, or an empty list when the net drives
+# anything else as well.
+proc net_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $::kit_clock_buffers || [$inst findITerm GCLK] ne "NULL"
+        || [[$inst getMaster] isBlock]} {
+      return {}
+    }
+    lappend found $iterm
+  }
+  return $found
+}
+
+# Hang the registers of a clock net on leaf buffers, each at the centre of at
+# most a fanout of registers that lie within a diameter of one another, and
+# return the leaf nets. Clusters are grown from the westmost register left,
+# nearest first.
+proc cluster_clock_sinks {net size diameter} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::clock_leaf_buffer]
+  set pending [lsort -real -index 1 [lmap iterm [net_registers $net] {list $iterm {*}[centre [$iterm getInst]]}]]
+  set nets {}
+  while {[llength $pending]} {
+    set pending [lassign $pending seed]
+    set members [list $seed]
+    set near [lsort -real -index 0 [lmap entry $pending {
+      list [expr {abs([lindex $entry 1] - [lindex $seed 1]) + abs([lindex $entry 2] - [lindex $seed 2])}] $entry
+    }]]
+    foreach pair $near {
+      lassign $pair distance entry
+      if {[llength $members] >= $size || $distance > $diameter} {
+        break
+      }
+      set fits 1
+      foreach member $members {
+        if {abs([lindex $entry 1] - [lindex $member 1]) + abs([lindex $entry 2] - [lindex $member 2]) > $diameter} {
+          set fits 0
+          break
+        }
+      }
+      if {$fits} {
+        lappend members $entry
+      }
+    }
+    set pending [lmap entry $pending {expr {$entry in $members ? [continue] : $entry}}]
+
+    # leaf buffer at the members' centre
+    set index [incr ::cluster_index]
+    set buffer [odb::dbInst_create $block $master clkbuf_cluster_$index]
+    set output [odb::dbNet_create $block clk_cluster_$index]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    foreach member $members {
+      set iterm [lindex $member 0]
+      $iterm disconnect
+      $iterm connect $output
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+    $buffer setLocation [expr {round($x * 1000)}] [expr {round($y * 1000)}]
+    $buffer setPlacementStatus PLACED
+    lappend nets $output
   }
   return $nets
 }
@@ -335,6 +457,7 @@ proc balance_routed_roots {port margin passes} {
     set target [partition_register_arrival $port]
     global_route -start_incremental
     set changed [trim_clock_roots $port $target $margin]
+    incr changed [trim_bank_clocks $port $target $margin]
     detailed_placement
     global_route -end_incremental
     puts [format "clock: routed pass %d, %d buffers added or bypassed" $pass $changed]
@@ -345,6 +468,31 @@ proc balance_routed_roots {port margin passes} {
   estimate_parasitics -global_routing
   write_root_table $port [partition_register_arrival $port] $::out/5_cts_roots.rpt
   write_clock_structure $port $::out/5_cts_clock.txt
+}
+
+# Bring each bank's clock to the target arrival less the banks' advance, at
+# the slow corner midway between early and late as the registers' latency,
+# by adding or bypassing delay buffers ahead of its bank buffer. The banks'
+# tree nets are chosen on their late arrival, which carries the 5% late
+# derate, and so clocked the banks 0.61 to 0.78 ns ahead of the registers.
+# Returns the count of buffers added or bypassed.
+proc trim_bank_clocks {port target margin} {
+  set block [ord::get_db_block]
+  set step $::clock_delay_buffer_delay
+  set changed 0
+  foreach name [instances_of $::bank_master] {
+    set pin [[$block findInst $name] findITerm A_CLK]
+    set input [[[net_driver [$pin getNet]] getInst] findITerm A]
+    set need [expr {$target - $::clock_bank_advance - [pin_latency [get_pins $name/A_CLK] $port]}]
+    if {abs($need) <= $margin} {
+      continue
+    }
+    set count [expr {int(round($need / $step))}]
+    set got [set_group_delay $input $count [centre [$input getInst]]]
+    incr changed [expr {abs($got)}]
+    puts [format "clock: bank %s %.3f ns off its arrival, %d delay buffers" $name [expr {-$need}] $got]
+  }
+  return $changed
 }
 
 # Write the latency of every group at its root, as measured now, against
@@ -367,7 +515,7 @@ proc write_root_table {port target file} {
     }
   }
   foreach name [instances_of $::bank_master] {
-    set arrival [get_property [get_pins $name/A_CLK] arrival_max_rise]
+    set arrival [pin_latency [get_pins $name/A_CLK] $port]
     puts $stream [format "%-10s %-48s %9d %8.3f %8.3f %8.3f %8.3f" bank $name 1 $arrival $arrival $arrival \
       [expr {$arrival - ($target - $::clock_bank_advance)}]]
   }
@@ -426,7 +574,6 @@ proc write_clock_structure {port file} {
   }
   close $stream
 }
-
 
 # Clock gates below a net, through clock buffers.
 proc gates_below {net} {
@@ -528,3 +675,33 @@ proc trim_clock_roots {port target margin} {
   }
   return $changed
 }
+
+# A buffer beside a clock pin, taking every load of the pin's net, so that
+# the pin drives one cell's input. The clock pin ran unbuffered to two
+# buffers 1.2 mm apart, 0.351 pF, and the SDC's driving cell gave it a
+# 0.56 ns transition against the clock's 0.6 ns limit. Returns the new net.
+proc buffer_clock_pin {port master} {
+  set block [ord::get_db_block]
+  set term [$block findBTerm $port]
+  set net [$term getNet]
+  set box [[lindex [$term getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + 5000), [$core xMax] - 20000)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + 5000), [$core yMax] - 10000)}]
+  set buffer [odb::dbInst_create $block $master clkbuf_pin_$port]
+  set output [odb::dbNet_create $block clk_pin_$port]
+  $output setSigType CLOCK
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s pin buffered at %.1f %.1f" $port [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  return $output
+}
+
