@@ -807,19 +807,30 @@ clock pin whose slew is over 0.17 ns at the slow corner, and repairs setup
 and then hold. Every cell that it neither adds nor resizes is locked while the
 new and resized cells are legalised, so no other cell moves.
 
-The repair routes only the nets whose pins changed or moved, and any net that
-the router must take up with them. Every other net keeps its wires, so a
-small repair changes only the shapes of its own nets. Routing the changed
-nets in the routed session fails for two causes, and each is met at its
-cause. The router writes wrong-way jogs to pins off the 0.48 um Metal2 track
-grid (the banks' pins stand 0.51 um apart and no placement puts them on the
-grid) and cannot read them back (DRT-1010). With those nets taken up as well,
-it breaks the nets that it rips up on its way (DRT-0206). The held nets are
-therefore given to the router as fixed shapes it may not rip up, the changed
-nets are routed among them, and only the changed nets' new wiring is written
-back into the database. Antenna diodes that the new wires need are added on
-those nets alone. Fill is taken out only where a new or resized cell needs
-the room, and put back there.
+The repair routes only the nets whose pins changed or moved, the nets of a
+cell resized in place (its pins keep their ids but not their shapes), and any
+net that the router must take up with them. Every other net keeps its wires,
+so a small repair changes only the shapes of its own nets. Two causes stopped
+this before, and each is met at its cause. First, the off-grid jog error
+(DRT-1010) comes from the extraction, not from the router: the extraction
+orders every wire into connected paths, and where a jog ends with a zero
+extension on a pin off the 0.48 um track grid (the banks' pins stand 0.51 um
+apart), the reordered path reads to the router as one diagonal segment. The
+stage therefore copies every routed wire before extracting and puts the
+router's own wires back on the held nets before routing. Second, the router
+rips up nets in its way and may leave them open (DRT-0206). Every held net is
+therefore given to the router as special wiring, its exact boxes with its
+guides removed, which the router never takes up, and gets its own wire back
+once the changed nets are routed. A net with a shape within 1 um of a new,
+moved or resized cell stays an ordinary routed net, so that the router can
+move it where it covers a pin. The stage clears the pins' stored access
+points before each routing, since the router crashes writing back those of
+special nets. Antenna diodes that the new wires need are legalised with every
+other cell locked, since a held net cannot follow a moved pin.
+
+Fill is still taken out everywhere and placed again, so Metal1 and the base
+layers change wherever fill moved, though no signal wire does. A metal-only
+ECO must keep the fill where no new cell stands.
 
 Sign-off's frozen check, with the level's routed database before the repair
 (``7_route.odb``) as its start, counts the cells added, resized and removed

@@ -3,6 +3,22 @@ source flow/lib.tcl
 set ::clock_tree_built 1
 load_stage 7_route {slow fast}
 
+# Copy each routed wire before extraction, which orders the wires into trees.
+# The router reads a turn into a point with an extension as one diagonal
+# segment (DRT-1010), and the ordered wires have such turns wherever a jog
+# ends with a zero extension on a pin off the track grid: the banks' pins, the
+# partitions' pins and the ports. The held nets get their copies back before
+# routing.
+set block [ord::get_db_block]
+set routed_wires [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    set copy [odb::dbWire_create $block]
+    $copy append [$net getWire]
+    dict set routed_wires [$net getName] $copy
+  }
+}
+
 # Extract the routed wires and time each corner at sign-off's capacitance,
 # 1.12 times the kit's nominal rules at the slow corner and 0.88 times at the
 # fast one.
@@ -17,7 +33,6 @@ puts [format "eco: routed, setup %.3f ns, hold %.3f ns" [sta::time_sta_ui [sta::
   [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
 # Note each net's pins and each cell's place, to find what the repair touches.
-set block [ord::get_db_block]
 set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
@@ -119,56 +134,207 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
-# Count the nets whose pins changed or moved.
-set touched 0
+# Find the nets whose pins changed or moved, and take up their wires.
+set changed [dict create]
 foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set name [$net getName]
   set pins [lsort [lmap iterm [$net getITerms] {$iterm getId}]]
   set moved [expr {![dict exists $before $name] || [dict get $before $name] ne $pins}]
+  # A cell resized in place keeps its pins' ids and its origin, but its pin
+  # shapes move, so its nets count as changed too.
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {![dict exists $places [$inst getName]] || [dict get $places [$inst getName]] ne [$inst getLocation]} {
+    set cell [$inst getName]
+    if {![dict exists $places $cell] || [dict get $places $cell] ne [$inst getLocation]
+        || [dict get $masters $cell] ne [[$inst getMaster] getName]} {
       set moved 1
     }
   }
-  incr touched $moved
-}
-puts "eco: $touched nets changed or moved"
-global_route -end_incremental
-
-# Route every signal net again on its guides, if anything changed or an
-# antenna is left. Routing only the changed nets fails twice over: the
-# router cannot read back its own wrong-way jogs to the off-grid pins of the
-# banks, the partitions and the ports, written with a zero extension
-# (DRT-1010, on all 2,739 such nets of T7), and with those nets taken up as
-# well it leaves the nets that it rips up on the way broken (DRT-0206, 3,092
-# nets in run T8), after which a second routing in the same session ended
-# with 10,205 markers.
-if {$touched || [check_antennas]} {
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  if {$moved} {
+    dict set changed $name $net
+    if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+}
+puts "eco: [dict size $changed] nets changed or moved"
+global_route -end_incremental
+
+# Put the router's own wires back on the held nets.
+dict for {name copy} $routed_wires {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [dict exists $changed $name]} {
+    odb::dbWire_destroy $copy
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  $copy attach $net
+}
+
+# Boxes of the new, moved and resized cells, 1 um wider on each side for the
+# vias that reach their pins
+set cell_boxes {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $places $name] || [dict get $places $name] ne [$inst getLocation]
+      || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set box [$inst getBBox]
+    lappend cell_boxes [list [expr {[$box xMin] - 1000}] [expr {[$box yMin] - 1000}] \
+      [expr {[$box xMax] + 1000}] [expr {[$box yMax] + 1000}]]
+  }
+}
+
+# Hold every other routed net as special wiring while the changed nets are
+# routed. The router rips up and reroutes the nets in its way, and a held net
+# then changes its masks or is left open (DRT-0206, 3,092 nets in run T8).
+# Special wiring is an obstacle that it never takes up. Each box is kept
+# exactly, since a stripe has no extension at its ends, and the guides go,
+# since the router would find them connected to no pin (DRT-0218). A net
+# with a shape over a new, moved or resized cell stays an ordinary routed
+# net, so that the router can take it up where it covers a pin. The router
+# drops the wires of special nets when it writes its result, so each held
+# net keeps a copy of its wire aside.
+set itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set shape [odb::dbWirePathShape]
+set held [dict create]
+set near 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set boxes {}
+  set vias {}
+  $itr begin [$net getWire]
+  while {[$itr getNextPath $path]} {
+    while {[$itr getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getVia]}]
+        set point [$shape cget -point]
+        lappend vias [list $via [$point getX] [$point getY]]
+      }
+      lappend boxes [list [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # Leave the net to the router if a shape lies over a changed cell.
+  set xs [concat {*}[lmap item $boxes {list [lindex $item 1] [lindex $item 3]}]]
+  set ys [concat {*}[lmap item $boxes {list [lindex $item 2] [lindex $item 4]}]]
+  set x0 [tcl::mathfunc::min {*}$xs]
+  set x1 [tcl::mathfunc::max {*}$xs]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set y1 [tcl::mathfunc::max {*}$ys]
+  set cells {}
+  foreach cell $cell_boxes {
+    lassign $cell cx0 cy0 cx1 cy1
+    if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+      lappend cells $cell
+    }
+  }
+  set over 0
+  foreach item $boxes {
+    lassign $item layer x0 y0 x1 y1
+    foreach cell $cells {
+      lassign $cell cx0 cy0 cx1 cy1
+      if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+        set over 1
+        break
+      }
+    }
+    if {$over} {
+      break
+    }
+  }
+  if {$over} {
+    incr near
+    continue
+  }
+
+  set swire [odb::dbSWire_create $net ROUTED]
+  foreach item $vias {
+    lassign $item via x y
+    odb::dbSBox_create $swire $via $x $y STRIPE
+  }
+  foreach item $boxes {
+    lassign $item layer x0 y0 x1 y1
+    if {$layer ne "NULL"} {
+      set direction [expr {$x1 - $x0 >= $y1 - $y0 ? $odb::dbSBox_HORIZONTAL : $odb::dbSBox_VERTICAL}]
+      odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE $direction
+    }
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set held $net $copy
+  $net clearGuides
+  $net setSpecial
+}
+puts "eco: [dict size $held] nets held, $near over the changed cells left to the router"
+
+# Clear the pins' stored access points ahead of each routing. The router
+# computes them again and, when it writes them back, crashes on those that it
+# kept for the pins of special nets (SIGSEGV in dbITerm::setAccessPoint).
+proc clear_access_points {block} {
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
+}
+
+# Route the changed nets, if any, on their guides.
+if {[dict size $changed] || [check_antennas]} {
+  clear_access_points $block
   detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
 } else {
   puts "eco: nothing to route"
   file copy -force $out/7_route_drc.rpt $out/7_eco_drc.rpt
 }
 
-# Repair antennas the new wires left, then fill.
+# Repair antennas the new wires left. The diodes are legalised with every
+# other cell locked, since a held net cannot follow a moved pin.
 for {set round 1} {$round <= 3} {incr round} {
   set violations [check_antennas -report_file $out/7_eco_antenna.rpt]
   puts "eco: round $round, $violations antenna violations"
   if {!$violations} {
     break
   }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   # Pass fresh values: the literal 5 once reached the command as
   # '5o_antenna.rpt]' (STA-0574) after check_antennas had run.
   repair_antennas $antenna_cell -iterations [format %d 5] -ratio_margin [format %d 30]
   detailed_placement
-  check_placement -verbose
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  clear_access_points $block
   detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
+}
+
+# Release the held nets to their own wires, then fill. The placement is
+# checked only now, since the checker takes a held net's shapes on Metal1 for
+# a blockage (DPL-0010).
+dict for {net copy} $held {
+  foreach swire [$net getSWires] {
+    odb::dbSWire_destroy $swire
+  }
+  $net clearSpecial
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  $copy attach $net
 }
 filler_placement $fill_cells
 check_placement -verbose

@@ -44,3 +44,10 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# The routed repair adds and resizes cells and routes only the nets that it
+# changes, from the detailed route's database.
+[frozen]
+start = "build/rds_part/7_route.odb"
+keep = ["ports", "pins", "outline", "logic"]
+reason = "the routed repair is a timing and clock fix on the routed database"

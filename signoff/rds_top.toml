@@ -77,3 +77,10 @@ scheme = "qualified"
 from = ["u_bridge.core_status", "chain_data"]
 to = ["u_bridge.answer_status", "u_bridge.answer_data"]
 reason = "core status and data, stable until acknowledge_line falls; the ring side loads them only on answer_capture, which follows from u_acknowledge_sync"
+
+# The routed repair adds and resizes cells and routes only the nets that it
+# changes, from the detailed route's database.
+[frozen]
+start = "build/rds_top/7_route.odb"
+keep = ["ports", "pins", "outline", "logic"]
+reason = "the routed repair is a timing and clock fix on the routed database"
