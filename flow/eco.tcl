@@ -197,6 +197,26 @@ foreach inst [$block getInsts] {
 # net, so that the router can take it up where it covers a pin. The router
 # drops the wires of special nets when it writes its result, so each held
 # net keeps a copy of its wire aside.
+#
+# The wire iterator leaves out the router's patches (RECT in the DEF), and a
+# held net without them let a rerouted clock net pass 0.17 um from one on
+# Metal2 in run P13, so the patches are read from a DEF of the held wires.
+write_def $out/7_eco_held.def
+set patches [dict create]
+set file [open $out/7_eco_held.def]
+set name ""
+set tech [[ord::get_db] getTech]
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*-\s+(\S+)} $line -> found]} {
+    set name $found
+  } elseif {[regexp {(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)} \
+      $line -> layer x y dx0 dy0 dx1 dy1]} {
+    dict lappend patches $name [list [$tech findLayer $layer] [expr {$x + $dx0}] [expr {$y + $dy0}] \
+      [expr {$x + $dx1}] [expr {$y + $dy1}]]
+  }
+}
+close $file
+file delete $out/7_eco_held.def
 set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
@@ -206,7 +226,7 @@ foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
     continue
   }
-  set boxes {}
+  set boxes [expr {[dict exists $patches [$net getName]] ? [dict get $patches [$net getName]] : {}}]
   set vias {}
   $itr begin [$net getWire]
   while {[$itr getNextPath $path]} {
