@@ -221,6 +221,7 @@ set itr [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set shape [odb::dbWirePathShape]
 set held [dict create]
+set guides [dict create]
 set near 0
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} {
@@ -289,6 +290,9 @@ foreach net [$block getNets] {
   set copy [odb::dbWire_create $block]
   $copy append [$net getWire]
   dict set held $net $copy
+  dict set guides $net [lmap guide [$net getGuides] {
+    list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isJumper]
+  }]
   $net clearGuides
   $net setSpecial
 }
@@ -343,9 +347,10 @@ for {set round 1} {$round <= 3} {incr round} {
   detailed_route -output_drc $out/7_eco_drc.rpt -verbose 1
 }
 
-# Release the held nets to their own wires, then fill. The placement is
-# checked only now, since the checker takes a held net's shapes on Metal1 for
-# a blockage (DPL-0010).
+# Release the held nets to their own wires and guides, then fill. The
+# placement is checked only now, since the checker takes a held net's shapes
+# on Metal1 for a blockage (DPL-0010). The guides stay for the estimates
+# that the RC check compares with the extraction.
 dict for {net copy} $held {
   foreach swire [$net getSWires] {
     odb::dbSWire_destroy $swire
@@ -355,6 +360,13 @@ dict for {net copy} $held {
     odb::dbWire_destroy [$net getWire]
   }
   $copy attach $net
+  foreach guide [dict get $guides $net] {
+    lassign $guide layer via box congested jumper
+    set restored [odb::dbGuide_create $net $layer $via $box $congested]
+    if {$jumper} {
+      $restored setIsJumper 1
+    }
+  }
 }
 filler_placement $fill_cells
 check_placement -verbose

@@ -351,8 +351,10 @@ def judge_annotation(judge, name, text, log, alone=False):
         judge.expect(False, f"{name} parasitics", f"no annotation report, see {log}")
         return
     missed = {}
+    # An open output reads 0 other pins, or -1 where the reader made a net
+    # without pins for it, as for the spare cells' outputs.
     for others, driver in re.findall(r"^UNANNOTATED (-?\d+) (.*)$", text, re.M):
-        if int(others) != 0:
+        if int(others) > 0:
             missed.setdefault(owner(driver), []).append(driver)
     partial = {}
     for across, driver, load in re.findall(r"^PARTIAL (\d) (\S+) (\S+)$", text, re.M):
