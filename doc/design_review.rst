@@ -127,12 +127,12 @@ unless a unit bench or a script is named.
      - A free spare flop is a scan flop on no chain, with its scan enable tied low. The project's scan checks counted every such flop as a register on no chain (eight in the first placement with spares), so the partition's scan check failed.
      - high
      - A free spare flop stays off the chains while its data, scan and reset pins are on its island's tie nets, and both scan checks pass it only then. A used spare joins the nearest chain (Spare cells).
-     - ``scripts/check_scan.py`` and ``scripts/scan_shift.py`` on both levels of the release run
+     - ``scripts/check_scan.py`` and ``scripts/scan_shift.py`` pass on runs P13 and T15 with 8 and 11 free spare flops off the chains, and both checks' tests fail a copy with a used spare flop on no chain
    * - 22
      - A long new net to a spare breaks the antenna rule, and a diode would be a new cell, so the change is no longer metal-only. At the top, a partition output wired to a spare has no diode beside the spare at all.
      - high
      - Each island holds two diodes with open pins, and a long new net gets a jumper to a higher metal or one of these diodes (Spare cells).
-     - ``scripts/spare_report.py`` counts the diodes. A metal-only ECO is not yet run
+     - ``scripts/spare_report.py`` counts 16 diodes in P13 and 22 in T15. A metal-only ECO is not yet run
    * - 23
      - A build folder made with other threads or tools has equal stage keys, so a rebuild of the release base reuses it, and an ECO draws metal for a base that differs from the released one.
      - high
@@ -142,32 +142,32 @@ unless a unit bench or a script is named.
      - A cell resized in place keeps its pins' ids and its origin, but its pin shapes move. The routed repair found changed nets by pins and origins only, so under the new routing such a cell's nets would keep wires that end on the old pin shapes.
      - high
      - The routed repair also routes every net of a cell whose master changed (Routed repair).
-     - the routed repair of the release run, with DRC and LVS at sign-off
+     - the routed repair of run P13b, with sign-off's routing, DRC and LVS passing. No cell was resized in P13's repair, so the case itself is not yet exercised
    * - 25
      - Held wires over the room that a new cell takes can cover its pin access, and the router may not move them.
      - medium
      - The routed repair also routes the held nets with a shape over a new or resized cell (Routed repair).
-     - the routed repair of the release run, with DRC at sign-off
+     - sign-off's routing and DRC checks of run P13b pass. Run P13 showed a like fault at a held net's patch (see Routed repair)
    * - 26
      - Islands placed by the logic's mean left the partition's north-east and the top's east end far from any spare: 44 partition cells beyond 400 um, and about 1,100 um at the top's south band.
      - medium
      - Islands follow the middle of each cluster's Manhattan extent after the mean, the top's east end has an island of its own, and the limits are 500 um in the partition and 1,000 um at the top.
-     - ``scripts/spare_report.py`` on both levels of the release run
+     - ``scripts/spare_report.py`` on runs P13 and T15: 478 um and 869 um at most
    * - 27
      - A spare flop put into a chain makes a new scan hop with no delay, and scan hops already need hold buffers.
      - medium
      - Each island holds a delay cell for that hop, and the ECO's sign-off times the new paths at both corners.
-     - ``scripts/spare_report.py`` counts the delay cells. A metal-only ECO is not yet run
+     - ``scripts/spare_report.py`` counts 8 delay cells in P13 and 11 in T15. A metal-only ECO is not yet run
    * - 28
      - The spare report failed once any spare was used, since it asked for the full count free.
      - low
      - The report asks that free and used spares add up to the count placed, and that each type keeps at least one free.
-     - ``scripts/test_spare_report.py``
+     - ``scripts/test_spare_report.py`` (case ``no_free_spare``)
    * - 29
      - Every top spare flop was on ``core_clk``, so a change in the ring side would need a clock change.
      - low
      - One west-end island's flop is on ``ring_clk``.
-     - ``scripts/spare_report.py`` on the top of the release run
+     - the flat clock check of run T15 counts 157 ``ring_clk`` sinks, the ring chain's 156 registers and the spare flop
 
 Notes that are not faults were also raised. The arrival order at a chain
 follows the phases, so the specification lists it per region. A link with 52

@@ -724,7 +724,7 @@ twice that: 8 islands, which give 88 gates, 8 flops, 8 delay cells, 16 tie
 cells and 16 diodes, 136 spares with 32 tie-offs. The top carries 11 islands
 (121 gates and 11 flops, 187 spares with 44 tie-offs), since its node,
 receivers and timer are spread over the bands. The spares are less than 1%
-of each level's logic cells, and with their tie-offs 0.13% of the
+of each level's logic cells, and with their tie-offs 0.14% of the
 partition's core area. Utilisation figures give the logic and the spares
 apart, and the partition's 52% is the logic's.
 
@@ -819,9 +819,9 @@ apart), the reordered path reads to the router as one diagonal segment. The
 stage therefore copies every routed wire before extracting and puts the
 router's own wires back on the held nets before routing. Second, the router
 rips up nets in its way and may leave them open (DRT-0206). Every held net is
-therefore given to the router as special wiring, its exact boxes with its
-guides removed, which the router never takes up, and gets its own wire back
-once the changed nets are routed. A net with a shape within 1 um of a new,
+therefore given to the router as special wiring, its exact boxes and the
+router's patches with its guides removed, which the router never takes up,
+and gets its own wire and guides back once the changed nets are routed. A net with a shape within 1 um of a new,
 moved or resized cell stays an ordinary routed net, so that the router can
 move it where it covers a pin. The stage clears the pins' stored access
 points before each routing, since the router crashes writing back those of

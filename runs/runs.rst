@@ -306,3 +306,47 @@ DRC are given from the stage where they are first measured.
      - 0 router, 0 deck
      - 549,536
      - Top: the clock as roots balanced on routed wires
+   * - P13
+     - ``rds_part``
+     - fbc34f8
+     - GDS, whole sign-off run (FAIL, one Metal2 spacing error)
+     - sign-off +1.010
+     - 0.000
+     - sign-off +0.051
+     - 0
+     - 0 router, 1 deck (M2.b)
+     - 520,850
+     - Spare cells and the routed repair
+   * - P13b
+     - ``rds_part``
+     - P13 from its routed database, repair stage 11a5a80
+     - GDS, sign-off's routing, antenna, frozen, LVS and DRC (PASS)
+     - +1.009 at the repair's extraction
+     - 0.000
+     - +0.051 at the repair's extraction
+     - 0
+     - 0 router, 0 deck
+     - 520,850
+     - Spare cells and the routed repair
+   * - P13c
+     - ``rds_part``
+     - P13 from its routed database, repair stage 60be3cf
+     - GDS, sign-off's routing, antenna and frozen (PASS)
+     - +1.009 at the repair's extraction
+     - 0.000
+     - +0.051 at the repair's extraction
+     - 0
+     - 0 router
+     - 520,850
+     - Spare cells and the routed repair
+   * - T15
+     - ``rds_top``
+     - fbc34f8 on P13's views, repair stage 11a5a80
+     - GDS, sign-off without its DRC result (LVS stopped on the partition)
+     - +0.215 at global route (+0.350 at the repair's extraction)
+     - 0.000
+     - +0.148 at global route (+0.096 at the repair's extraction)
+     - 0
+     - 0 router, DRC not finished
+     - 546,501
+     - Spare cells and the routed repair

@@ -15,12 +15,12 @@ the receivers in the north band and the reorder banks in the south band. The
 clock's trunk, roots and chains as the clock-tree stage built them are in
 `runs/pictures/rds_top_clock.png`.
 
-**Release 1.1.** The figures below come from one whole `make signoff` of
-commit 607bf2b from a clean checkout at eight threads (runs P12 and T14).
-Both levels are signed off: the partition's and the top's sign-off runs end
-SIGNOFF PASS. Two of the project's own targets stay open, the skew's share
-between the top's branches at the slow corner and the pre-route capacitance
-correlation (see Status).
+**Release 1.1** (commit 607bf2b, runs P12 and T14) is the signed-off
+layout, and the figures below are its own. Release 1.2 adds spare cells to
+both levels and a routed repair that reroutes only what it changes. Its
+changes are in the checkout and were built once as development runs P13 and
+T15, but its whole release run has not been made yet (see Releases and
+Status).
 
 ## Targets and results
 
@@ -54,6 +54,14 @@ row names another.
 | Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 52.0% at placement on P12 (open); 61.6% at global route with a density model on P12, 47.9% on the held-out top T14 | `scripts/rc_fit.py` |
 | Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) at the top | sign-off, T14 |
 | Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | sign-off, T14 |
+
+## Releases
+
+| Release | Commit | Runs | What changed | Verdict |
+|---|---|---|---|---|
+| 1.0 | ae4beeb | P10, T12 | First layout of both levels signed off: the top's clock as roots balanced on routed wires, the slow clock pins buffered after the incremental global route | SIGNOFF PASS on both levels; the branch share of the skew (0.434 ns) and the capacitance correlation open |
+| 1.1 | 607bf2b | P12, T14 | The top node refuses a boundary write in the cycle after an apply request (an RTL change for a failing unit-bench case), the partition's views written without the driving cell, the top's roots balanced again on the extracted wires | SIGNOFF PASS on both levels, with the lock check not applicable in that clone; branch share 0.350 ns and the capacitance correlation open; no `--release` run |
+| 1.2 | not cut yet | none yet | Spare cell islands in both levels, a routed repair that reroutes only the nets it changes, the hand-off SDC with the clock reference as numbers, buffers at both clock pins, the top's tree nets clustered before the tree builder, the top node on one root, the top's banks trimmed to 0.6 ns | its whole run and `--release` runs are still to be made |
 
 ## Building and testing
 
@@ -160,10 +168,42 @@ more than 5 ps. On the views of runs P12 and T14 the largest difference was
 
 ## Status
 
-Figures and verdicts below come from commit 607bf2b and runs P12 and T14.
-Both levels are signed off, and two of the project's own targets are open.
+Figures and verdicts of release 1.1 come from commit 607bf2b and runs P12
+and T14, and both levels of it are signed off. Release 1.2's changes are
+committed and were built once as development runs (P13, P13b and T15, see
+`runs/spares_and_repair.rst`); its whole run from a clean clone and its
+`--release` runs are still to be made.
 
-Closed:
+In the checkout for release 1.2, with the development runs' figures:
+- Spare cells (specification, Spare cells): 8 islands in the partition and
+  11 at the top, 136 and 187 spares with 32 and 44 tie-offs, 0.14% of the
+  partition's core. `make spare-report` passes on P13 and T15: every logic
+  cell lies within 478 um (partition, limit 500 um) and 869 um (top, limit
+  1,000 um) of a free spare of each type. Sign-off's structure, equivalence,
+  rtl, grid, IR and LVS checks and the project's scan, shift and four-state
+  checks pass with the spares in.
+- The routed repair routes only the nets it changes (specification, Routed
+  repair). On P12's and T14's routed databases it rerouted 35 and 311 nets
+  where the old stage rerouted 8,157 and about 8,300, with the same repairs.
+  On T15 it changed 82 nets and held 25,862, and made no clock net.
+  Sign-off's frozen check against the detailed route's database passes at
+  both levels. The stage margins check passes on P13 and T15 (12
+  comparisons, no miss).
+- The hand-off SDC gives the port budgets' clock reference as numbers, one
+  file for each mode and corner, and `make handoff-timing` compares a fresh
+  `sta` session with sign-off's figures.
+- The top's clock: a buffer beside each clock pin (`core_clk` now presents
+  one buffer's input), every tree net clustered into leaves before the tree
+  builder, the top node on the root of south_0, and the banks trimmed to
+  0.6 ns ahead of the target. In the flat check of T15 with P13 the share
+  between the top's branches is 0.287 ns at the slow corner, within 0.3 ns,
+  the skew 0.317 ns and the insertion delay 3.781 ns, and the top's banks
+  stand 0.53 to 0.56 ns ahead of the top registers' mean.
+- Every stage key holds the thread count and the tool versions, and
+  `scripts/base_digest.py` gives each level's base digest for the next
+  metal-only change.
+
+Release 1.1, closed:
 - Specification, interface specification, integration guide and design
   review table, with every review case covered by a named run. Reference
   model and ten generated cases, twelve testbench runs passing on the RTL of
@@ -211,34 +251,29 @@ Closed:
   from every endpoint's slack in the specification (Budgets, Stage margins),
   and `make stage-margins` passes on the final run at both levels.
 
-Open, the first two with their figures in `signoff/pending`:
-- The share of the skew between the top's branches misses at the slow
-  corner: 0.350 ns against 0.3 ns (`clock_skew`), though the 0.6 ns total,
-  the 5.1 ns insertion and the partition's share are met. Two of the top's
-  4,318 registers set it (`relock` and `u_reorder.first_valid[0]` at
-  4.16 ns); the rest lie from 3.811 to 4.086 ns. The routed repair moves
-  whole groups by a buffer, so it does not pull single late registers in.
-  Three different clocks were built and measured (runs T7, T12 and T14).
+Open:
+- Release 1.2 has no whole run from a clean clone and no `signoff run
+  --release` on either level yet. The development runs are not that run:
+  T15 was built on P13's partition, whose routed repair left one Metal2
+  spacing error (M2.b, 0.17 um, between a rerouted clock net and a held
+  net's patch) that sign-off's routing and DRC checks found. The repair now
+  holds the patches too, and the same partition database repaired again
+  (P13b) passes sign-off's routing, DRC, LVS, antenna and frozen checks.
 - The pre-route capacitance estimate is within 10% of extraction on 52.0%
-  of the long nets against 90% (`rc_fit`). Four estimates were tried: a
-  median scale, a least-squares Steiner figure, the global-route estimate
-  and a model whose coupling scales with the global route's track use (61.6%
-  on P12's partition, 47.9% on the held-out top T14). Coupling is about half
-  of a long net's capacitance and depends on the neighbouring tracks. The
-  check also reports, on T14, one long net of the final top without global
-  routes (`clk_eco_0`): the routed repair made it after global route, to
-  buffer a clock pin for slew, so the held-out comparison has no estimate
-  for it.
-- The routed repair still routes every signal net again whenever it changes
-  anything. The off-grid jog error (DRT-1010) that stops a repair of the
-  changed nets alone comes from the banks' pins: of the kit macro's 372 pins
-  at most 9 fall on the 0.48 um track grid for any placement offset, and the
-  cell rows fix the track pitch (run record, the clock as roots).
-- The top's banks are clocked 0.61 to 0.78 ns ahead of the top's registers'
-  mean at the slow corner in the flat check (3.116 to 3.282 ns against
-  3.896 ns), not 0.6 ns: each hangs on the free-running net nearest its
-  target at the placement estimate, and the routed passes do not move them.
-  Their paths meet timing in sign-off.
+  of the long nets against 90% (`rc_fit`, in `signoff/pending`). Four
+  estimates were tried: a median scale, a least-squares Steiner figure, the
+  global-route estimate and a model whose coupling scales with the global
+  route's track use (61.6% on P12's partition, 47.9% on the held-out top
+  T14). Coupling is about half of a long net's capacitance and depends on
+  the neighbouring tracks. The clock net that the routed repair made in T14
+  (`clk_eco_0`), which the check counted, is gone: T15's repair made none.
+- The routed repair still takes out all fill and places it again, so Metal1
+  and the base layers change wherever fill moves, though no held net's wire
+  does. A metal-only ECO must keep the fill. A pin without access after the
+  repair (DRT-1231) is not handled; it did not occur.
+- The test of the shift check has one failing case (`stuck_enable`, listed
+  in `tests/check_misses` with its cause): the register it holds in capture
+  loads the same bit in capture as in shift, so the damage cannot show.
 - Two mutants survive: `new_valid` of a sort chain and `lnk_valid` of a
   receiver without their reset. Each reloads from reset registers in the
   clock edges that the reset synchronisers guarantee, so no test within the
