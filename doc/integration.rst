@@ -264,6 +264,15 @@ delay.
      - 0.110 / 0.098 pF
      - 0.696 / 0.455 / 0.318 ns (156 registers)
 
+From release 1.2 each clock pin drives a single buffer of drive 16 beside
+it, so the pin presents one cell's input. In the development run T15 each
+pin presents 0.018 pF at the slow corner (0.016 pF of pin and 0.002 pF of
+wire), and with the SDC's driving cell the transition at the buffer is
+0.054 ns rising and 0.044 ns falling. The buffer also takes the 1.2 mm run
+to the trunk off your driver, so the top's ``core_clk`` registers sit
+0.38 ns earlier than in T14. The table above gives way to release 1.2's
+figures once its release run is made.
+
 Drive each clock pin so that its transition stays within the SDC's 0.6 ns
 clock limit, and as sharp as you can, since the models take a sharp edge. At
 the slow corner the top's ``core_clk`` registers span 3.353 to 3.684 ns after
