@@ -72,11 +72,11 @@ uses. It runs the model's directed checks, `signoff run` with
 its test (`make test-units`), the partition's flow through placement with its
 constraint, macro, supply and floorplan checks, the flow checks' own tests,
 and `signoff run --early` on both levels. On a clean clone with an empty home
-it took 12.9 minutes at four threads (commit 9c00bba), and 8.8 minutes at
-607bf2b.
+it took 10.4 minutes at four threads at commit 6ea1ee5.
 
 `make rds_part` and `make rds_top` carry each level to GDS, each through a
-last clock, setup and hold repair on its routed database (`flow/eco.tcl`). `make signoff`
+last clock, setup and hold repair on its routed database (`flow/eco.tcl`)
+that routes only the nets it changes. `make signoff`
 rebuilds every level, runs `signoff` with `--record` on the partition while
 the top is built and then on the top, writes the hand-off views
 (`make handoff`) and runs the project's own design checks (`make checks`, in
