@@ -246,7 +246,8 @@ Release 1.1, closed:
   slow and fast corners.
 - Scan shift, the four-state check and the partition area and channels pass
   on the final run, and each of the project's checks has a test that feeds it
-  broken inputs (`make test-checks`).
+  broken inputs (`make test-checks`). One case of the shift check's test
+  fails on P12's netlist as on P13's; it is listed under Open.
 - The stage margins for placement, clock tree and global route are derived
   from every endpoint's slack in the specification (Budgets, Stage margins),
   and `make stage-margins` passes on the final run at both levels.
