@@ -38,7 +38,7 @@ export KIT_CELLS := $(KIT)/cells.tcl
 export BLOCK_VIEWS := $(PART_VIEWS)
 
 .PHONY: all kit rds_part rds_top views handoff ci verify test-units check-floorplan check-scan test-flow early signoff \
-  signoff-part FORCE
+  signoff-part release FORCE
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
@@ -347,6 +347,20 @@ signoff:
 	$(MAKE) handoff || status=1; \
 	$(if $(PROJECT_CHECKS),$(MAKE) $(PROJECT_CHECKS) || status=1;) \
 	exit $$status
+
+# The release bars of both levels on what make signoff built, side by side,
+# each in a folder of its own. Both run before the target fails.
+release:
+	mkdir -p build/signoff
+	status=0; \
+	for level in rds_part rds_top; do \
+	  ( $(SIGNOFF) run signoff/$$level.toml --release --out build/signoff/$$level.release \
+	      > build/signoff/$$level.release.log 2>&1; echo $$? > build/signoff/$$level.release.status ) & \
+	done; wait; \
+	for level in rds_part rds_top; do \
+	  tail -1 build/signoff/$$level.release.log; \
+	  [ "$$(cat build/signoff/$$level.release.status)" = 0 ] || status=1; \
+	done; exit $$status
 
 # Model checks, then the lock, the design, the bench, coverage and mutants on
 # the RTL of both levels, then the unit benches.

@@ -80,7 +80,8 @@ that routes only the nets it changes. `make signoff`
 rebuilds every level, runs `signoff` with `--record` on the partition while
 the top is built and then on the top, writes the hand-off views
 (`make handoff`) and runs the project's own design checks (`make checks`, in
-`flow/checks.mk`). `make test-checks` feeds each of those checks broken copies
+`flow/checks.mk`). `make release` then runs `signoff run --release` on both
+levels side by side. `make test-checks` feeds each of those checks broken copies
 of real inputs and expects it to fail. Stages rerun when their inputs' content
 changes; `THREADS` (default 8) sets OpenROAD's threads, and a run repeats
 exactly only at the same count.
