@@ -834,8 +834,10 @@ ECO must keep the fill where no new cell stands.
 
 Sign-off's frozen check, with the level's routed database before the repair
 (``7_route.odb``) as its start, counts the cells added, resized and removed
-and the nets rerouted, and the stage reports the metal and via layers on
-which any shape changed. The stage margins check shows that no endpoint that
+and the nets rerouted. ``scripts/repair_reach.py`` (``make repair-reach``)
+compares the same two databases through their DEFs and gives the cells and
+fill added, removed, resized and moved, the nets whose wiring changed, and
+the metal and via layers on which any wire, via or patch changed. The stage margins check shows that no endpoint that
 meets the global-route margin fails once routed.
 
 Release base

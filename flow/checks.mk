@@ -18,11 +18,11 @@ SPARE_REPORT_ARGS ?=
 
 .PHONY: checks scan-shift scan-shift-rds_part scan-shift-rds_top four-state four-state-rds_part four-state-rds_top \
   four-state-synth four-state-synth-rds_part four-state-synth-rds_top clock-skew flat-timing partition-area \
-  rc-fit rc-check stage-margins spare-report spare-report-rds_part spare-report-rds_top base-digest handoff-timing test-checks
+  rc-fit rc-check stage-margins spare-report spare-report-rds_part spare-report-rds_top base-digest handoff-timing repair-reach test-checks
 
 # Run every check before failing, so that one miss hides no other.
 CHECKS = scan-shift four-state four-state-synth clock-skew flat-timing partition-area rc-check stage-margins \
-  spare-report base-digest handoff-timing
+  spare-report base-digest handoff-timing repair-reach
 checks:
 	@status=0; for check in $(CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; exit $$status
 
@@ -82,6 +82,11 @@ base-digest:
 	$(PYTHON) scripts/base_digest.py build/rds_part/final.def
 	$(PYTHON) scripts/base_digest.py build/rds_top/final.def
 
+# cells, nets and layers that the routed repair changed on each level
+repair-reach:
+	$(PYTHON) scripts/repair_reach.py rds_part
+	$(PYTHON) scripts/repair_reach.py rds_top
+
 # each level from its hand-off views against sign-off's timing
 handoff-timing:
 	$(PYTHON) scripts/handoff_timing.py $(HANDOFF_TIMING_ARGS)
@@ -89,6 +94,6 @@ handoff-timing:
 # the checks' own tests, on broken copies of real inputs
 # Run every test before failing, so that one missing input hides no other test.
 CHECK_TESTS = test_scan_shift test_four_state test_clock_skew test_flat_timing test_partition_area \
-  test_stage_margins test_rc_fit test_spare_report test_base_digest test_handoff_timing
+  test_stage_margins test_rc_fit test_spare_report test_base_digest test_handoff_timing test_repair_reach
 test-checks:
 	@status=0; for test in $(CHECK_TESTS); do $(PYTHON) scripts/$$test.py || status=1; done; exit $$status

@@ -206,6 +206,22 @@ both levels passes in both modes (setup +0.363 ns at the slow corner, hold
 1,000 um), as do the scan, shift, four-state, partition area and stage
 margins checks.
 
+``scripts/repair_reach.py`` compared each level's routed database before and
+after the repair through their DEFs::
+
+  rds_part (P13): cells: 43 added, 0 removed, 0 resized, 0 moved
+                  fill: 88 added, 198 removed, 21 resized, 0 moved
+                  nets: 78 with changed wiring, 23107 kept exactly
+                  layers with a changed shape: Metal2 Metal3 Metal4 Metal5 Via1 Via2 Via3 Via4
+  rds_top (T15):  cells: 37 added, 0 removed, 3 resized, 1 moved
+                  fill: 37 added, 65 removed, 13 resized, 0 moved
+                  nets: 92 with changed wiring, 26228 kept exactly
+                  layers with a changed shape: Metal2 Metal3 Metal4 Metal5 TopMetal1 TopVia1 Via1 Via2 Via3 Via4
+
+The partition's figures equal sign-off's frozen check (43 cells added, 78
+nets rerouted). Fill is removed and placed again all over, as the Routed
+repair section says, so a metal-only change still needs the fill kept.
+
 Sign-off of T15 passed every check it had finished by the time of writing,
 frozen, routing, IR, timing and clocks among them, but its LVS check stopped
 on the partition: sign-off accepts a hardened block inside a top's LVS only
