@@ -187,6 +187,9 @@ In the checkout for release 1.2, with the development runs' figures:
   repair). On P12's and T14's routed databases it rerouted 35 and 311 nets
   where the old stage rerouted 8,157 and about 8,300, with the same repairs.
   On T15 it changed 82 nets and held 25,862, and made no clock net.
+  `make repair-reach` counts 92 nets with changed wiring on T15 (78 on P13),
+  on Metal2 to Metal5 and Via1 to Via4 and one net on TopMetal1, and every
+  other net kept exactly; the fill is still placed anew.
   Sign-off's frozen check against the detailed route's database passes at
   both levels. The stage margins check passes on P13 and T15 (12
   comparisons, no miss).
