@@ -350,3 +350,25 @@ DRC are given from the stage where they are first measured.
      - 0 router, DRC not finished
      - 546,501
      - Spare cells and the routed repair
+   * - P14
+     - ``rds_part``
+     - 7f97213
+     - GDS, whole sign-off run from a clean clone (PASS, and ``--release`` PASS)
+     - sign-off +1.010
+     - 0.000
+     - sign-off +0.051
+     - 0
+     - 0 router, 0 deck
+     - 520,854
+     - Release 1.2: the whole run and the release bars
+   * - T16
+     - ``rds_top``
+     - 7f97213 on P14's views
+     - GDS, whole sign-off run from a clean clone (PASS, and ``--release`` PASS)
+     - +0.215 at global route (sign-off +0.350)
+     - 0.000
+     - +0.148 at global route (sign-off +0.092)
+     - 0
+     - 0 router, 0 deck
+     - 549,120
+     - Release 1.2: the whole run and the release bars

@@ -10,33 +10,33 @@ as two levels: `rds_top` with four copies of the hardened partition
 
 ![Routed top level](runs/pictures/rds_top_routed.png)
 
-The picture is the routed top of run T14, with the four partitions as blocks,
-the receivers in the north band and the reorder banks in the south band. The
-clock's trunk, roots and chains as the clock-tree stage built them are in
-`runs/pictures/rds_top_clock.png`.
+The picture is the routed top of run T16 (release 1.2), with the four
+partitions as blocks, the receivers in the north band and the reorder banks
+in the south band. The clock's trunk, roots and chains as the clock-tree
+stage built them are in `runs/pictures/rds_top_clock.png`.
 
-**Release 1.1** (commit 607bf2b, runs P12 and T14) is the signed-off
-layout, and the figures below are its own. Release 1.2 adds spare cells to
-both levels and a routed repair that reroutes only what it changes. Its
-changes are in the checkout and were built once as development runs P13 and
-T15, but its whole release run has not been made yet (see Releases and
-Status).
+**Release 1.2** (commit 7f97213, runs P14 and T16) is the signed-off
+layout, and the figures below are its own unless a row names another run.
+It adds spare cells to both levels and a routed repair that reroutes only
+what it changes. Its whole run from a clean clone gives SIGNOFF PASS on both
+levels with the lock check run, and both levels' `signoff run --release`
+pass (see Releases, Status and `runs/release_1_2.rst`).
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates, scan flops,
 clock gates and 0.25 ns of uncertainty, and hold at every corner. The RTL is
 frozen from commit a2e20cd, and the die with it, with one change since for a
-failing test. Every figure is from runs P12 and T14 of commit 607bf2b unless a
-row names another.
+failing test. Every figure is from runs P14 and T16 of commit 7f97213
+(release 1.2) unless a row names another.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 133.6 MHz (7.485 ns) | setup +1.006 ns, met in both modes at every corner | sign-off, P12 |
-| Core clock, top | 133.6 MHz (7.485 ns) | setup +0.379 ns, met in both modes at every corner; +0.379 ns in flat timing | sign-off and `scripts/flat_timing.py`, T14 |
-| Ring clock | 20 MHz, 1.0 ns setup uncertainty | met in sign-off | sign-off, T14 |
+| Core clock, partition | 133.6 MHz (7.485 ns) | setup +1.010 ns, met in both modes at every corner | sign-off, P14 |
+| Core clock, top | 133.6 MHz (7.485 ns) | setup +0.350 ns, met in both modes at every corner; +0.363 ns in flat timing | sign-off and `scripts/flat_timing.py`, T16 |
+| Ring clock | 20 MHz, 1.0 ns setup uncertainty | met in sign-off | sign-off, T16 |
 | Scan shift | 20 MHz | setup +3.805 ns (partition) and +2.514 ns (top) at the slow corner; every chain shifts | sign-off and `scripts/scan_shift.py`, P12 and T14 |
-| Hold | no negative slack, 50 ps uncertainty | partition +0.050 ns, top +0.085 ns, at the fast corner; +0.050 ns in flat timing | sign-off and `scripts/flat_timing.py` |
+| Hold | no negative slack, 50 ps uncertainty | partition +0.051 ns, top +0.092 ns, at the fast corner; +0.051 ns in flat timing | sign-off and `scripts/flat_timing.py`, P14 and T16 |
 | Port budgets | input 3.3 ns, output 3.8 ns, ring ports 22 ns | in both modes' constraints; sign-off's sdc and constrained checks pass | sign-off, P12 and T14 |
 | Modes | functional and scan shift, full scan, clock gating | every one of 23,586 flops on one of nine chains; clock gates with a test enable | `scripts/scan_shift.py`, T14 |
 | Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, sign-off of T14 |
@@ -45,15 +45,15 @@ row names another.
 | Partition utilisation | 52% | 52.19% at the floorplan, 60.14% routed | `scripts/partition_area.py`, sign-off of P12 |
 | Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py`, T14 |
 | Die | 1,280 um high, 5:1, fixed at RTL freeze | 6,413.36 by 1,280 um (8,209,101 um2), the locked goal | sign-off's goals, T14 |
-| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | 0.350 ns slow, 0.199 ns fast; 0.241 ns inside a partition; 0.350 ns between the top's branches at the slow corner (open) | `scripts/clock_skew.py`, T14 with P12 |
-| Insertion delay, flat | 5.1 ns | 4.161 ns slow, 1.791 ns fast | `scripts/clock_skew.py`, T14 with P12 |
-| Static IR drop | 2.5% per rail, 1.5% partition, 1.0% top | partition 0.111% (1.34 mV), top 0.189% (2.26 mV) | sign-off, P12 and T14 |
+| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | 0.317 ns slow, 0.215 ns fast; 0.241 ns inside a partition; 0.287 ns between the top's branches at the slow corner | `scripts/clock_skew.py`, T16 with P14 |
+| Insertion delay, flat | 5.1 ns | 3.781 ns slow, 1.712 ns fast | `scripts/clock_skew.py`, T16 with P14 |
+| Static IR drop | 2.5% per rail, 1.5% partition, 1.0% top | partition 0.111% (1.33 mV), top 0.177% (2.13 mV) | sign-off, P14 and T16 |
 | Max transition | 1.5 ns data, 0.6 ns clock; 150 ps clock at the typical corner in sign-off | met; clock slew 81.6 ps (partition) and 102.9 ps (top) at the typical corner | sign-off, P12 and T14 |
-| DRC and LVS | no marker | 0 markers, LVS passes, at both levels | sign-off, P12 and T14 |
-| Stage margins | every endpoint that meets a stage's written setup margin meets setup once routed | no miss at placement (2.45 ns), clock tree (0.55 ns) or global route (0.7 ns), both modes, both levels | `scripts/stage_margins.py`, P12 and T14 |
-| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 52.0% at placement on P12 (open); 61.6% at global route with a density model on P12, 47.9% on the held-out top T14 | `scripts/rc_fit.py` |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) at the top | sign-off, T14 |
-| Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | sign-off, T14 |
+| DRC and LVS | no marker | 0 markers, LVS passes, at both levels | sign-off, P14 and T16 |
+| Stage margins | every endpoint that meets a stage's written setup margin meets setup once routed | no miss at placement (2.45 ns), clock tree (0.55 ns) or global route (0.7 ns), both modes, both levels | `scripts/stage_margins.py`, P14 and T16 |
+| Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 51.8% at placement on P14 (open); 61.6% at global route with a density model on P12, 47.9% on the held-out top T14 | `scripts/rc_fit.py` |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) at the top | sign-off, T16 |
+| Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | sign-off, T16 |
 
 ## Releases
 
@@ -61,7 +61,7 @@ row names another.
 |---|---|---|---|---|
 | 1.0 | ae4beeb | P10, T12 | First layout of both levels signed off: the top's clock as roots balanced on routed wires, the slow clock pins buffered after the incremental global route | SIGNOFF PASS on both levels; the branch share of the skew (0.434 ns) and the capacitance correlation open |
 | 1.1 | 607bf2b | P12, T14 | The top node refuses a boundary write in the cycle after an apply request (an RTL change for a failing unit-bench case), the partition's views written without the driving cell, the top's roots balanced again on the extracted wires | SIGNOFF PASS on both levels, with the lock check not applicable in that clone; branch share 0.350 ns and the capacitance correlation open; no `--release` run |
-| 1.2 | not cut yet | none yet | Spare cell islands in both levels, a routed repair that reroutes only the nets it changes, the hand-off SDC with the clock reference as numbers, buffers at both clock pins, the top's tree nets clustered before the tree builder, the top node on one root, the top's banks trimmed to 0.6 ns | its whole run and `--release` runs are still to be made |
+| 1.2 | 7f97213 | P14, T16 | Spare cell islands in both levels, a routed repair that reroutes only the nets it changes, the hand-off SDC with the clock reference as numbers, buffers at both clock pins, the top's tree nets clustered before the tree builder, the top node on one root, the top's banks trimmed to 0.6 ns | SIGNOFF PASS on both levels in the whole run from a clean clone (202 minutes at eight threads), with the lock check run; `--release` SIGNOFF PASS on both levels; the capacitance correlation open |
 
 ## Building and testing
 
@@ -169,13 +169,20 @@ more than 5 ps. On the views of runs P12 and T14 the largest difference was
 
 ## Status
 
-Figures and verdicts of release 1.1 come from commit 607bf2b and runs P12
-and T14, and both levels of it are signed off. Release 1.2's changes are
-committed and were built once as development runs (P13, P13b and T15, see
-`runs/spares_and_repair.rst`); its whole run from a clean clone and its
-`--release` runs are still to be made.
+Figures and verdicts of release 1.2 come from commit 7f97213 and its whole
+run from a clean clone, runs P14 and T16 (`runs/release_1_2.rst`): SIGNOFF
+PASS on both levels with the lock check run, and `signoff run --release`
+SIGNOFF PASS on both levels. In that run the routed repair added 43 cells
+and rerouted 78 nets in the partition, and added 37 cells, resized 3 and
+rerouted 93 nets at the top, with no clock net made, on Metal2 to Metal5
+and Via1 to Via4 (and TopMetal1 and TopVia1 on one top net); every other
+net kept its wires. The stage margins held (12 comparisons, no miss), both
+spare reports pass, the top's branch share is 0.287 ns and the hand-off
+timing matches sign-off within 0.3 ps. The base digests are in the run
+record. Earlier development runs of these changes (P13, P13b, P13c and T15)
+are in `runs/spares_and_repair.rst`.
 
-In the checkout for release 1.2, with the development runs' figures:
+Release 1.2, closed (figures of the development runs P13 and T15 where so named):
 - Spare cells (specification, Spare cells): 8 islands in the partition and
   11 at the top, 136 and 187 spares with 32 and 44 tie-offs, 0.14% of the
   partition's core. `make spare-report` passes on P13 and T15: every logic
@@ -257,24 +264,18 @@ Release 1.1, closed:
   and `make stage-margins` passes on the final run at both levels.
 
 Open:
-- Release 1.2 has no whole run from a clean clone and no `signoff run
-  --release` on either level yet. The development runs are not that run:
-  T15 was built on P13's partition, whose routed repair left one Metal2
-  spacing error (M2.b, 0.17 um, between a rerouted clock net and a held
-  net's patch) that sign-off's routing and DRC checks found. The repair now
-  holds the patches too, and the same partition database repaired again
-  (P13b) passes sign-off's routing, DRC, LVS, antenna and frozen checks.
-- The pre-route capacitance estimate is within 10% of extraction on 52.0%
-  of the long nets against 90% (`rc_fit`, in `signoff/pending`). Four
+- The pre-route capacitance estimate is within 10% of extraction on 51.8%
+  of the long nets against 90% (run P14; 52.0% on P12) (`rc_fit`, in `signoff/pending`). Four
   estimates were tried: a median scale, a least-squares Steiner figure, the
   global-route estimate and a model whose coupling scales with the global
   route's track use (61.6% on P12's partition, 47.9% on the held-out top
   T14). Coupling is about half of a long net's capacitance and depends on
   the neighbouring tracks. The clock net that the routed repair made in T14
   (`clk_eco_0`), which the check counted, is gone: T15's repair made none.
-- The routed repair still takes out all fill and places it again, so Metal1
-  and the base layers change wherever fill moves, though no held net's wire
-  does. A metal-only ECO must keep the fill. A pin without access after the
+- The routed repair still takes out all fill and places it again. In run
+  P14 the new fill differs from the routed database's at 88 added, 198
+  removed and 21 resized fill cells of 50,913, all within 51 um of a new
+  cell, and at the top at 37, 65 and 13; no held net's wire changes. A metal-only ECO must keep the fill. A pin without access after the
   repair (DRT-1231) is not handled; it did not occur.
 - The test of the shift check has one failing case (`stuck_enable`, listed
   in `tests/check_misses` with its cause): the register it holds in capture
@@ -283,5 +284,5 @@ Open:
   receiver without their reset. Each reloads from reset registers in the
   clock edges that the reset synchronisers guarantee, so no test within the
   specification can show them.
-- No `signoff run --release` was made of 607bf2b.
+- No `signoff run --release` was made of 607bf2b (release 1.1); release 1.2 has both.
 - No locked limit was found to misstate the requirements.
