@@ -857,7 +857,10 @@ every cell's name, master, place and orientation in ``final.def`` made by
 ``scripts/base_digest.py``. An ECO first checks the rebuilt base against it
 (``--expect``) and stops on a difference. The ECO's sign-off names the base
 as its frozen start, and its equivalence check names the resynthesised
-netlist.
+netlist. The 1.2 base is that of commit 7f97213: runs P14 and T16 built it,
+with base digests ``ec1f2dace392c2fb…`` (partition) and
+``b662a73e14a2c1e5…`` (top), given in full in the run record "Release 1.2:
+the whole run and the release bars".
 
 Budgets
 -------
