@@ -72,7 +72,7 @@ uses. It runs the model's directed checks, `signoff run` with
 its test (`make test-units`), the partition's flow through placement with its
 constraint, macro, supply and floorplan checks, the flow checks' own tests,
 and `signoff run --early` on both levels. On a clean clone with an empty home
-it took 10.2 minutes at four threads at commit d855860.
+it took 10.2 minutes at four threads at commit 4d6be24.
 
 `make rds_part` and `make rds_top` carry each level to GDS, each through a
 last clock, setup and hold repair on its routed database (`flow/eco.tcl`)
