@@ -262,7 +262,11 @@ Registers
 ---------
 
 Registers are 16 bits on the ring. Unused bits read zero and are ignored on
-write. A write to a read-only register is claimed and has no effect.
+write. A write to a read-only register is claimed and has no effect. The
+Release column gives the release in which a register first appears. Release
+1.3 adds the read-and-clear overflow registers, built in the metal and via
+layers of release 1.2, and an access to 0x30 to 0x3B of a partition node in an
+earlier release comes back unclaimed (status ADDRESS).
 
 .. list-table:: Top node (node 0)
    :header-rows: 1
@@ -272,31 +276,37 @@ write. A write to a read-only register is claimed and has no effect.
      - Access
      - Reset
      - Bits
+     - Release
    * - 0x00
      - STATUS
      - RO
      - 0
      - [0] timer locked, [1] apply pending
+     - 1.0
    * - 0x01
      - COMMAND
      - WO, reads 0
      - 0
      - [0] re-lock request, [1] apply request. Writing 1 starts the action
+     - 1.0
    * - 0x02
      - LINK_MASK
      - RW
      - 0
      - [11:0] bit j masks link j
+     - 1.0
    * - 0x03
      - RANKS
      - RO
      - N
      - [3:0] N
+     - 1.0
    * - 0x40 + 8j + c
      - ERRORS_j_c
      - RW
      - 0
      - [7:0] count of drop cause c (0 to 7) on link j (0 to 11), saturating at 255. A write loads the value
+     - 1.0
 
 .. list-table:: Partition node (node 1 + p)
    :header-rows: 1
@@ -306,24 +316,42 @@ write. A write to a read-only register is claimed and has no effect.
      - Access
      - Reset
      - Bits
+     - Release
    * - 0x00, 0x01, 0x02
      - BOUNDARY0 to 2
      - RW
      - 0x180, 0x000, 0x080
      - [8:0] shadow eta boundary, two's complement (reset -128, 0, +128)
+     - 1.0
    * - 0x03, 0x04, 0x05
      - ACTIVE0 to 2
      - RO
      - as above
      - [8:0] active eta boundary
+     - 1.0
    * - 0x10 + 4j + r
      - OVERFLOW_j_r
      - RW
      - 0
      - [15:0] objects lost beyond the twelfth for link j (0 to 2) and region r, saturating at 0xFFFF. A write loads the value
+     - 1.0
+   * - 0x30 + 4j + r
+     - OVERFLOW_CLR_j_r
+     - RW, read clears
+     - 0
+     - [15:0] the count of OVERFLOW_j_r. A read returns the count and leaves the counter at 0. A write loads the value, exactly as a write to OVERFLOW_j_r
+     - 1.3
 
 Link j of the partition node is top-level link 3p + j. Reads of the boundary
 registers return the nine bits in [8:0] and zero above.
+
+OVERFLOW_j_r and OVERFLOW_CLR_j_r are two addresses of one counter. Reading
+OVERFLOW_j_r and then writing 0 to it loses every increment that lands
+between the two accesses, about one ring round trip. A read of
+OVERFLOW_CLR_j_r returns the count and clears it in the same core cycle, the
+cycle in which the access is at the partition node's chain register, so that
+only an increment in that one cycle is lost. A request answered BUSY, RESET,
+REFUSED or ADDRESS was not run and clears nothing.
 
 Ring packets
 ------------
@@ -394,6 +422,18 @@ Requests that meet
      - Always different slots, never one word
    * - Overflow counter write and increment in one cycle
      - The write wins, the increment is lost
+   * - OVERFLOW_CLR_j_r read and an increment of that counter in one cycle
+     - The read returns the count without the increment, and the counter is left at 0. The increment is lost, as for a write
+   * - OVERFLOW_CLR_j_r read and an increment in the cycle before or after
+     - An increment in the cycle before is in the value read. One in the cycle after counts from 0, so the counter reads 1
+   * - OVERFLOW_CLR_j_r read of a counter at 0xFFFF
+     - Returns 0xFFFF and leaves 0. The counter counts again from the next increment
+   * - OVERFLOW_CLR_j_r read or write answered BUSY or RESET
+     - Not run. The counter keeps its count, apart from a core reset, which clears every counter
+   * - Ring reset while the answer to an OVERFLOW_CLR_j_r read is held
+     - The counter is cleared and the answer is lost, because the access ran. Its count can no longer be read
+   * - Core reset while an OVERFLOW_CLR_j_r access is held
+     - The access is dropped and answered with status RESET. The core reset clears every counter, so the count is lost with or without the access
    * - Error counter write near an increment
      - Never in one cycle. A write that lands before the counter's increment (up to 18 cycles after the window ends) is incremented, a later one stands
    * - LINK_MASK write while a window is open
