@@ -37,8 +37,8 @@ SYNTH_SCRIPTS := flow/synth.tcl flow/synth_odb.tcl flow/abc.script
 export KIT_CELLS := $(KIT)/cells.tcl
 export BLOCK_VIEWS := $(PART_VIEWS)
 
-.PHONY: all kit rds_part rds_top views handoff ci verify test-units check-floorplan check-scan test-flow early signoff \
-  signoff-part release FORCE
+.PHONY: all kit rds_part rds_top views handoff ci verify test-units check-floorplan check-scan test-flow early \
+  signoff-base signoff-part release-base FORCE
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
@@ -202,27 +202,34 @@ $(PART_EARLY_FILES) &: build/rds_part/early_views.key
 	done
 views: $(PART_VIEW_FILES)
 
-# Hand-off views of both levels for chip integration, in build/handoff/LEVEL.
-# Each corner's parasitics are the final extraction times sign-off's
-# capacitance scaling (1.12 slow, 0.88 fast), the figures that sign-off's own
-# per-corner SPEF carries. The partition's abstract and models are those that
-# the top was built and signed off with; the top's are written from its final
-# database, one corner a session.
+# Hand-off views of release 1.3 for chip integration, in build/handoff/LEVEL:
+# the patched partition, and the top's own layout of the 1.2 base with the
+# patched partition inside. Each corner's parasitics are the final extraction
+# times sign-off's capacitance scaling (1.12 slow, 0.88 fast), the figures
+# that sign-off's own per-corner SPEF carries. The partition's abstract and
+# models are those that the top is signed off with; the top's are written
+# from its final database, one corner a session.
 HANDOFF := build/handoff
+HANDOFF_FROM_rds_part := build/eco/rds_part
+HANDOFF_FROM_rds_top := build/rds_top
+HANDOFF_GDS_rds_part := build/eco/rds_part/final.gds
+HANDOFF_GDS_rds_top := build/eco/rds_top/final.gds
+HANDOFF_VIEWS := build/eco/rds_part
+HANDOFF_VIEW_FILES := $(HANDOFF_VIEWS)/rds_part.lef $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/rds_part_$(corner).lib)
 handoff_copies = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v _slow.spef _typ.spef _fast.spef)
 handoff_models = $(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typ.lib _fast.lib)
 handoff_constraints = $(foreach mode,func shift,$(foreach corner,slow typ fast,$(HANDOFF)/$(1)/$(1)_$(mode)_$(corner).sdc))
 
 define handoff_copy
-build/$(1)/handoff.key: build/$(1)/final.gds build/$(1)/final.v build/$(1)/final.spef flow/scale_spef.py
-$(call handoff_copies,$(1)) &: build/$(1)/handoff.key
+$(HANDOFF)/$(1).key: $(HANDOFF_GDS_$(1)) $(HANDOFF_FROM_$(1))/final.v $(HANDOFF_FROM_$(1))/final.spef flow/scale_spef.py
+$(call handoff_copies,$(1)) &: $(HANDOFF)/$(1).key
 	@echo "== $(1): hand-off layout, netlist and parasitics"
 	mkdir -p $(HANDOFF)/$(1)
-	cp build/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp build/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_slow.spef --factor 1.12
-	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_typ.spef --factor 1.0
-	$(PYTHON) flow/scale_spef.py build/$(1)/final.spef $(HANDOFF)/$(1)/$(1)_fast.spef --factor 0.88
+	cp $(HANDOFF_GDS_$(1)) $(HANDOFF)/$(1)/$(1).gds
+	cp $(HANDOFF_FROM_$(1))/final.v $(HANDOFF)/$(1)/$(1).v
+	$(PYTHON) flow/scale_spef.py $(HANDOFF_FROM_$(1))/final.spef $(HANDOFF)/$(1)/$(1)_slow.spef --factor 1.12
+	$(PYTHON) flow/scale_spef.py $(HANDOFF_FROM_$(1))/final.spef $(HANDOFF)/$(1)/$(1)_typ.spef --factor 1.0
+	$(PYTHON) flow/scale_spef.py $(HANDOFF_FROM_$(1))/final.spef $(HANDOFF)/$(1)/$(1)_fast.spef --factor 0.88
 endef
 $(eval $(call handoff_copy,rds_part))
 $(eval $(call handoff_copy,rds_top))
@@ -232,34 +239,34 @@ $(eval $(call handoff_copy,rds_top))
 # arrival at the register that sign-off takes as the reference added in.
 # $(1) is the level and $(2) the block views that it reads.
 define handoff_sdc
-build/$(1)/handoff_sdc.key: build/$(1)/final.odb $(filter %.spef,$(call handoff_copies,$(1))) flow/handoff_sdc.tcl \
+$(HANDOFF)/$(1)_sdc.key: $(HANDOFF_FROM_$(1))/final.odb $(filter %.spef,$(call handoff_copies,$(1))) flow/handoff_sdc.tcl \
   $(COMMON) flow/$(1)/settings.tcl constraints/$(1)_func.sdc constraints/$(1)_shift.sdc $(2)
-$(call handoff_constraints,$(1)) &: build/$(1)/handoff_sdc.key
+$(call handoff_constraints,$(1)) &: $(HANDOFF)/$(1)_sdc.key
 	@echo "== $(1): hand-off constraints with the clock reference as numbers"
 	for mode in func shift; do for corner in slow typ fast; do \
-	  LEVEL=$(1) OUT=build/$(1) HANDOFF=$(HANDOFF)/$(1) MODE=$$$$mode CORNER=$$$$corner \
-	    $(OPENROAD) flow/handoff_sdc.tcl > build/$(1)/handoff_sdc_$$$${mode}_$$$$corner.log || exit 1; \
-	  grep '^handoff_sdc:' build/$(1)/handoff_sdc_$$$${mode}_$$$$corner.log; \
+	  LEVEL=$(1) OUT=$(HANDOFF_FROM_$(1)) HANDOFF=$(HANDOFF)/$(1) MODE=$$$$mode CORNER=$$$$corner BLOCK_VIEWS=$(HANDOFF_VIEWS) \
+	    $(OPENROAD) flow/handoff_sdc.tcl > $(HANDOFF)/$(1)/handoff_sdc_$$$${mode}_$$$$corner.log || exit 1; \
+	  grep '^handoff_sdc:' $(HANDOFF)/$(1)/handoff_sdc_$$$${mode}_$$$$corner.log; \
 	done; done
 endef
 $(eval $(call handoff_sdc,rds_part,))
-$(eval $(call handoff_sdc,rds_top,$(PART_VIEW_FILES)))
+$(eval $(call handoff_sdc,rds_top,$(HANDOFF_VIEW_FILES)))
 
-build/rds_part/handoff_models.key: $(PART_VIEW_FILES)
-$(call handoff_models,rds_part) &: build/rds_part/handoff_models.key
+$(HANDOFF)/rds_part_models.key: $(HANDOFF_VIEW_FILES)
+$(call handoff_models,rds_part) &: $(HANDOFF)/rds_part_models.key
 	@echo "== rds_part: hand-off abstract and timing models"
 	mkdir -p $(HANDOFF)/rds_part
-	cp $(PART_VIEW_FILES) $(HANDOFF)/rds_part/
+	cp $(HANDOFF_VIEW_FILES) $(HANDOFF)/rds_part/
 
 HANDOFF_TOP_MODELS := $(call handoff_models,rds_top) $(foreach corner,slow typ fast,$(HANDOFF)/rds_top/rds_top_$(corner).clock)
-build/rds_top/handoff_models.key: build/rds_top/final.odb $(filter %.spef,$(call handoff_copies,rds_top)) \
-  flow/handoff.tcl $(COMMON) flow/rds_top/settings.tcl constraints/rds_top_func.sdc $(PART_VIEW_FILES)
-$(HANDOFF_TOP_MODELS) &: build/rds_top/handoff_models.key
+$(HANDOFF)/rds_top_models.key: build/rds_top/final.odb $(filter %.spef,$(call handoff_copies,rds_top)) \
+  flow/handoff.tcl $(COMMON) flow/rds_top/settings.tcl constraints/rds_top_func.sdc $(HANDOFF_VIEW_FILES)
+$(HANDOFF_TOP_MODELS) &: $(HANDOFF)/rds_top_models.key
 	@echo "== rds_top: hand-off abstract and timing models"
 	for corner in slow typ fast; do \
-	  LEVEL=rds_top OUT=build/rds_top HANDOFF=$(HANDOFF)/rds_top CORNER=$$corner \
-	    $(OPENROAD) flow/handoff.tcl > build/rds_top/handoff_$$corner.log || exit 1; \
-	  grep '^handoff:' build/rds_top/handoff_$$corner.log; \
+	  LEVEL=rds_top OUT=build/rds_top HANDOFF=$(HANDOFF)/rds_top CORNER=$$corner BLOCK_VIEWS=$(HANDOFF_VIEWS) \
+	    $(OPENROAD) flow/handoff.tcl > $(HANDOFF)/rds_top/handoff_$$corner.log || exit 1; \
+	  grep '^handoff:' $(HANDOFF)/rds_top/handoff_$$corner.log; \
 	done
 
 handoff: $(foreach level,rds_part rds_top,$(call handoff_copies,$(level)) $(call handoff_constraints,$(level))) \
@@ -323,14 +330,18 @@ early: build/rds_part/4_place.odb build/rds_top/synth.v $(PART_EARLY_FILES)
 
 # The project's own design checks, where they are set up.
 -include flow/checks.mk
+
+# Release 1.3, a metal-only change on the 1.2 base
+include eco/eco.mk
 PROJECT_CHECKS := $(if $(wildcard flow/checks.mk),checks)
 
-# Every level from RTL to GDS and the flow's checks of both levels, then a
+# Sign-off of the 1.2 base of both levels, as release 1.2 was signed off:
+# every level from RTL to GDS and the flow's checks of both levels, then a
 # whole sign-off run of each level with its figures recorded, the hand-off
 # views, and the project's design checks on what sign-off extracted. The
 # partition's sign-off runs while the top is built, and comes first since the
 # top's levels check reads its verdict. All go ahead, and the target fails if
-# any does.
+# any does. Release 1.3's own sign-off (make signoff) is in eco/eco.mk.
 signoff-part: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_part/rds_part_routed.png \
   $(call endpoint_files,rds_part)
 	@echo "== rds_part: sign-off"
@@ -338,19 +349,23 @@ signoff-part: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_part/rds_par
 	$(SIGNOFF) run signoff/rds_part.toml --record --out build/signoff/rds_part > build/signoff/rds_part.log 2>&1; \
 	  echo $$? > build/signoff/rds_part.status; tail -1 build/signoff/rds_part.log
 
-signoff:
+# The hand-off views are release 1.3's, so the base's own checks leave out
+# their comparison with sign-off.
+BASE_CHECKS = $(filter-out handoff-timing,$(CHECKS))
+
+signoff-base:
 	status=0; \
 	$(MAKE) -j2 signoff-part build/rds_top/final.gds build/rds_top/rds_top_routed.png \
 	  build/rds_top/rds_top_clock.png check-floorplan check-scan $(call endpoint_files,rds_top) || status=1; \
 	[ "$$(cat build/signoff/rds_part.status)" = 0 ] || status=1; \
 	$(SIGNOFF) run signoff/rds_top.toml --record --out build/signoff/rds_top || status=1; \
-	$(MAKE) handoff || status=1; \
-	$(if $(PROJECT_CHECKS),$(MAKE) $(PROJECT_CHECKS) || status=1;) \
+	$(if $(PROJECT_CHECKS),$(MAKE) $(PROJECT_CHECKS) CHECKS="$(BASE_CHECKS)" || status=1;) \
 	exit $$status
 
-# The release bars of both levels on what make signoff built, side by side,
-# each in a folder of its own. Both run before the target fails.
-release:
+# The release bars of both levels of the base on what make signoff-base
+# built, side by side, each in a folder of its own. Both run before the target
+# fails.
+release-base:
 	mkdir -p build/signoff
 	status=0; \
 	for level in rds_part rds_top; do \
@@ -377,4 +392,4 @@ test-units:
 
 # The RTL checks, the partition through placement with its constraint, macro,
 # supply, floorplan and scan checks, then the early sign-off of both levels.
-ci: verify build/rds_part/constraints.ok build/rds_part/floorplan.ok build/rds_part/scan.ok test-flow early
+ci: verify verify-eco build/rds_part/constraints.ok build/rds_part/floorplan.ok build/rds_part/scan.ok test-flow early

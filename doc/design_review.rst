@@ -8,8 +8,14 @@ failing case. A second review of the plan added cases 8 to 13. The clock
 distribution was redesigned as roots balanced on routed wires, and a third
 review of that section, with the requirements, added cases 14 to 20. For
 release 1.2 a fresh review of the requirements, the Spare cells section and
-the plan for the routed repair added cases 21 to 29. Every fix is in the
-specification, and no requirement was eased.
+the plan for the routed repair added cases 21 to 29. For release 1.3 a fresh
+review of the requirements, the change request and the plan of the
+metal-only change (the specification's release 1.3 section, the RTL and
+logical patches, the stage and the sign-off configuration) added cases 30 to
+34. That review read the plan after a development run had built the patch
+and proved it equivalent, and the patch was changed for case 30 before
+release 1.3's run. Every fix is in the specification, and no requirement was
+eased.
 
 The runs named below are runs of the top-level testbench (``+test=NAME``),
 unless a unit bench or a script is named.
@@ -168,6 +174,32 @@ unless a unit bench or a script is named.
      - low
      - One west-end island's flop is on ``ring_clk``.
      - the flat clock check of run T15 counts 157 ``ring_clk`` sinks, the ring chain's 156 registers and the spare flop
+
+   * - 30
+     - Release 1.3's first spare plan put bits 11 and 13 on island 1's ``nand2`` gates, 513 and 507 um from their data registers and up to 594 um from the cells they drive, and bit 2 on island 3's ``a21oi``, 517 um away, beyond the 500 um reach of the islands.
+     - medium
+     - Bit 7 moves to island 1 (459 um), bits 2 and 11 to island 0, bit 6 to island 3. Bit 13 stays on island 1 at 507 um, the one gate beyond 500 um, since islands 0 and 3 have no NAND left.
+     - the distance table and the changed nets' timing and antenna figures in release 1.3's run record
+   * - 31
+     - The plan's counts were stale, and it left out the change of the chain's read select and counter 5's strobe, which took a claim term with address bits 7 to 5 zero. Without it an alias read is not answered and counter 5's alias does not clear.
+     - low
+     - The specification gives the four places the patch acts on, the ``xor2`` that inverts the claim, and the counts of the released patch.
+     - sign-off's equiv check of release 1.3, which failed on 29 registers in the first development run, before this change
+   * - 32
+     - Every changed net is rerouted whole, so the address bits 5 to 7 and the buffered write bit run again to the chain's output registers at the east edge (about 1,500 um), and the decode path through island 1 became the partition's worst path.
+     - low
+     - The specification states it. The worst setup slack through a changed net is given at both corners.
+     - ``build/eco/rds_part/metal_eco_paths.rpt`` and sign-off's slack check of release 1.3
+   * - 33
+     - The plan said that Metal1 does not change, but the frozen check listed only TopVia1 and above, so nothing checked it, and the plan read the check's layer list as the layers allowed to change.
+     - low
+     - The frozen check names the layers that must stay exactly as in the base. A development run with Metal1 in that list failed on the new Via1 cuts' Metal1 enclosures, so the specification now says that Metal1 changes by those enclosures and no Metal1 wire changes.
+     - sign-off's frozen check of release 1.3 (TopVia1 to TopMetal2 unchanged, base layers unchanged) and ``scripts/repair_reach.py`` (no Metal1 wire changed)
+   * - 34
+     - The stage leaves about 900 held nets over the patched cells to the router, and the plan did not say why only a few of them were expected to be rerouted.
+     - low
+     - The router takes up only the nets that it must move to clear a pin, and the goal for rerouted nets is the patch's 77 nets plus the 4 that the development run took up.
+     - sign-off's goal ``nets_rerouted`` of release 1.3
 
 Notes that are not faults were also raised. The arrival order at a chain
 follows the phases, so the specification lists it per region. A link with 52

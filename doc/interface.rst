@@ -349,8 +349,9 @@ OVERFLOW_j_r and OVERFLOW_CLR_j_r are two addresses of one counter. Reading
 OVERFLOW_j_r and then writing 0 to it loses every increment that lands
 between the two accesses, about one ring round trip. A read of
 OVERFLOW_CLR_j_r returns the count and clears it in the same core cycle, the
-cycle in which the access is at the partition node's chain register, so that
-only an increment in that one cycle is lost. A request answered BUSY, RESET,
+cycle in which the node claims the access, one cycle after the partition's
+input register takes it. Only an increment in that one cycle is lost.
+Addresses 0x3C to 0x3F stay free and answer ADDRESS. A request answered BUSY, RESET,
 REFUSED or ADDRESS was not run and clears nothing.
 
 Ring packets
@@ -430,8 +431,8 @@ Requests that meet
      - Returns 0xFFFF and leaves 0. The counter counts again from the next increment
    * - OVERFLOW_CLR_j_r read or write answered BUSY or RESET
      - Not run. The counter keeps its count, apart from a core reset, which clears every counter
-   * - Ring reset while the answer to an OVERFLOW_CLR_j_r read is held
-     - The counter is cleared and the answer is lost, because the access ran. Its count can no longer be read
+   * - Ring reset while an OVERFLOW_CLR_j_r read is held
+     - The answer is lost. If the access reached the core it ran, so the counter is cleared and its count can no longer be read. Otherwise the counter keeps its count
    * - Core reset while an OVERFLOW_CLR_j_r access is held
      - The access is dropped and answered with status RESET. The core reset clears every counter, so the count is lost with or without the access
    * - Error counter write near an increment

@@ -15,6 +15,22 @@ rds_part,setup_slack_ns,1.01016
 rds_part,synth_cells,13978
 rds_part,timed_endpoints,21241
 rds_part,wire_length_um,1.63462e+06
+rds_part_eco,bench_cycles,8386
+rds_part_eco,bench_event_cycles,60
+rds_part_eco,bench_latency_cycles,162
+rds_part_eco,cell_area_um2,520854
+rds_part_eco,core_area_um2,1.3454e+06
+rds_part_eco,die_area_um2,1.36426e+06
+rds_part_eco,excepted_endpoints,1544
+rds_part_eco,exceptions,8
+rds_part_eco,hold_slack_ns,0.050641
+rds_part_eco,max_delays_ns,7.485
+rds_part_eco,period_ns,7.485
+rds_part_eco,power_mw,15.8175
+rds_part_eco,setup_slack_ns,0.743748
+rds_part_eco,synth_cells,13964
+rds_part_eco,timed_endpoints,21241
+rds_part_eco,wire_length_um,1.64182e+06
 rds_top,bench_cycles,8386
 rds_top,bench_event_cycles,60
 rds_top,bench_latency_cycles,162

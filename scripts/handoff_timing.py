@@ -147,6 +147,7 @@ def main():
     parser.add_argument("--corners", nargs="+", choices=list(CORNERS), default=list(CORNERS))
     parser.add_argument("--handoff", type=Path, default=Path("build/handoff"))
     parser.add_argument("--signoff", type=Path, default=Path("build/signoff"))
+    parser.add_argument("--run-suffix", default="", help="suffix of each level's sign-off folder, such as _eco")
     parser.add_argument("--jobs", type=int, default=2, help="sta sessions at once")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds for one session")
     parser.add_argument("--out", type=Path, default=Path("build/checks/handoff_timing"))
@@ -158,8 +159,8 @@ def main():
     for level, mode, corner in sessions:
         folder = args.handoff / level
         inputs |= {folder / f"{level}.v", folder / f"{level}_{corner}.spef", folder / f"{level}_{mode}_{corner}.sdc",
-                   args.signoff / level / "report.json",
-                   args.signoff / level / "timing" / mode / CORNERS[corner] / "sta.tsv"}
+                   args.signoff / f"{level}{args.run_suffix}" / "report.json",
+                   args.signoff / f"{level}{args.run_suffix}" / "timing" / mode / CORNERS[corner] / "sta.tsv"}
         if level == "rds_top":
             inputs.add(args.handoff / "rds_part" / f"rds_part_{corner}.lib")
     missing = sorted(str(path) for path in inputs if not path.is_file())
@@ -189,7 +190,8 @@ def main():
 
     # Compare each session with sign-off.
     judge = Judge()
-    reports = {level: signoff_figures(args.signoff / level / "report.json", judge, level) for level in args.levels}
+    reports = {level: signoff_figures(args.signoff / f"{level}{args.run_suffix}" / "report.json", judge, level)
+               for level in args.levels}
     table = []
     for (level, mode, corner), (text, error) in zip(sessions, outputs):
         name = f"{level} {mode} {corner}"
@@ -221,7 +223,7 @@ def main():
 
         # Every endpoint against sign-off's own list, and apart from them the
         # paths that start or end at a port, where the resolved reference counts.
-        facts = args.signoff / level / "timing" / mode / CORNERS[corner] / "sta.tsv"
+        facts = args.signoff / f"{level}{args.run_suffix}" / "timing" / mode / CORNERS[corner] / "sta.tsv"
         try:
             theirs = signoff_endpoints(facts)
             ours = session_endpoints(text)
