@@ -87,7 +87,7 @@
      header_seen = 1'b0;
      for (int link = 0; link < LINKS; link++) begin
        rx_valid[link] = line[35 * link + 34];
-@@ -1376,6 +1412,748 @@
+@@ -1376,6 +1412,752 @@
      ring_write(4'd2, REG_BOUNDARY + 8'd1, 16'(boundary_expected[1][1]), STATUS_OK);
    endtask
  
@@ -218,6 +218,10 @@
 +    int predicted;
 +    find_lock();
 +    fill_crc_table();
++
++    // clear the marks past the case
++    for (int cycle = 0; cycle < MAX_CYCLES; cycle++)
++      increments[cycle] = '0;
 +    mark_traffic(0, case_cycles - 1);
 +    traffic_cycles = MAX_CYCLES;
 +
@@ -246,7 +250,7 @@
 +      if (!overflow_register(node, register))
 +        continue;
 +      counter = overflow_counter(node, register);
-+      predicted = counter_at(counter, case_cycles);
++      predicted = counter_at(counter, case_cycles - 1);
 +      if (predicted != int'(counter_lines[index][15:0]))
 +        fail($sformatf("bench: the marked increments give %s %04h, counters.hex %04h", counter_name(counter), predicted,
 +                       counter_lines[index][15:0]));
@@ -836,7 +840,7 @@
    // boundary run
  
    task automatic boundaries_scenario();
-@@ -1406,6 +2184,11 @@
+@@ -1406,6 +2188,11 @@
        end
        ring_read(node, register, value);
        checked = checked + 1;
@@ -848,7 +852,7 @@
        if (test_name == "ring" && node == 4'd1 && register == REG_OVERFLOW + 8'(cleared_region)) begin
          low = overflow_between(cleared_until, case_cycles);
          high = overflow_between(cleared_from, case_cycles);
-@@ -1478,6 +2261,8 @@
+@@ -1478,6 +2265,8 @@
        limit = limit + 40000.0;
      if (test_name == "core_reset")
        limit = limit + 20000.0 + 160.0 * real'(3 * COUNTERS) * core_period;
@@ -857,7 +861,7 @@
      #(limit);
      fail($sformatf("watchdog: the run did not end within %.0f ns", limit));
      finish_run();
-@@ -1524,6 +2309,8 @@
+@@ -1524,6 +2313,8 @@
          case_name = test_name;
        "ring", "ring_reset":
          case_name = "workload";
@@ -866,7 +870,7 @@
        default: begin
          fail($sformatf("unknown test %s", test_name));
          finish_run();
-@@ -1536,6 +2323,8 @@
+@@ -1536,6 +2327,8 @@
      load_case();
      if (test_name == "ring")
        mark_overflows();
@@ -875,7 +879,7 @@
  
      // reset, check what needs an idle core, configure
      reset_both();
-@@ -1553,12 +2342,15 @@
+@@ -1553,12 +2346,15 @@
        "ring": ring_scenario();
        "ring_reset": ring_reset_scenario();
        "boundaries": boundaries_scenario();
