@@ -866,6 +866,11 @@ with base digests ``ec1f2dace392c2fb…`` (partition) and
 ``b662a73e14a2c1e5…`` (top), given in full in the run record "Release 1.2:
 the whole run and the release bars".
 
+Release 1.3 changes no cell, so its partition has the same base digest, and
+its top is the 1.2 base itself. A change on release 1.3 starts from
+``build/eco/rds_part/final.odb`` of ``make signoff`` at release 1.3's commit,
+with the top's ``build/rds_top/final.odb`` of the same build.
+
 Release 1.3: read-and-clear overflow counters
 ---------------------------------------------
 

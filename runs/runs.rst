@@ -372,3 +372,36 @@ DRC are given from the stage where they are first measured.
      - 0 router, 0 deck
      - 549,120
      - Release 1.2: the whole run and the release bars
+   * - E1 to E4
+     - ``rds_part``
+     - 85d8bc5 to b4adf4f (development)
+     - release 1.3's patch on the 1.2 base, partition sign-off
+     - +0.744 (E3)
+     - 0.000
+     - +0.051 (E3)
+     - 0
+     - 0 router, 0 deck (E3)
+     - 520,854
+     - Release 1.3: development of the metal-only patch
+   * - P15
+     - ``rds_part``
+     - b4adf4f on P14's base
+     - release 1.3's patch, whole sign-off run from a clean clone (PASS)
+     - sign-off +0.744
+     - 0.000
+     - sign-off +0.051
+     - 0
+     - 0 router, 0 deck
+     - 520,854
+     - Release 1.3: the whole run and the release bars
+   * - T17
+     - ``rds_top``
+     - b4adf4f, T16's base with P15's views
+     - whole sign-off run from a clean clone (PASS)
+     - sign-off +0.350
+     - 0.000
+     - sign-off +0.092
+     - 0
+     - 0 router, 0 deck
+     - 549,120
+     - Release 1.3: the whole run and the release bars

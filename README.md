@@ -69,19 +69,32 @@ The test command is `make ci`, which `.ci/run` calls after installing what it
 uses. It runs the model's directed checks, `signoff run` with
 `--only lock,design,bench,coverage,mutants` on the top and
 `--only lock,design,bench` on the partition, the top node's unit bench and
-its test (`make test-units`), the partition's flow through placement with its
-constraint, macro, supply and floorplan checks, the flow checks' own tests,
-and `signoff run --early` on both levels. On a clean clone with an empty home
-it took 10.2 minutes at four threads at commit 4d6be24.
+its test (`make test-units`), then the same for release 1.3 on the patched
+copies (`make verify-eco`: the patched model's checks, both levels' release
+1.3 configurations, and `make test-eco-on-base`, which passes only if the
+`overflow_clear` run fails on release 1.2's RTL), the partition's flow
+through placement with its constraint, macro, supply and floorplan checks,
+the flow checks' own tests, and `signoff run --early` on both levels. On a
+clean clone with an empty home it took 10.2 minutes at four threads at
+commit 96c9cbc.
 
 `make rds_part` and `make rds_top` carry each level to GDS, each through a
 last clock, setup and hold repair on its routed database (`flow/eco.tcl`)
-that routes only the nets it changes. `make signoff`
-rebuilds every level, runs `signoff` with `--record` on the partition while
-the top is built and then on the top, writes the hand-off views
-(`make handoff`) and runs the project's own design checks (`make checks`, in
-`flow/checks.mk`). `make release` then runs `signoff run --release` on both
-levels side by side. `make test-checks` feeds each of those checks broken copies
+that routes only the nets it changes. They build release 1.2, the frozen
+base, exactly. Release 1.3 is a metal-only change on that base, kept in
+`eco/` (`eco/eco.mk`): patches to copies of the RTL, testbench and model
+(`make eco-sources`, into `build/eco/src`), the partition's logical patch
+`eco/rds_part.eco`, and the stage `flow/metal_eco.tcl` that applies it to
+the base after checking the base's digest. `make signoff` builds the base of
+both levels and release 1.3, runs `signoff` with `--record` on the patched
+partition (`signoff/rds_part_eco.toml`) while the top's base is built and
+then on the top with the patched partition inside
+(`signoff/rds_top_eco.toml`), writes release 1.3's hand-off views
+(`make handoff`) and runs the project's own checks on its netlists
+(`make eco-checks`). `make release` then runs `signoff run --release` on both
+release 1.3 configurations side by side. The base's own sign-off and release
+bars are `make signoff-base` and `make release-base`, whose verdicts stand
+in release 1.2's record. `make test-checks` feeds each of those checks broken copies
 of real inputs and expects it to fail. Stages rerun when their inputs' content
 changes; `THREADS` (default 8) sets OpenROAD's threads, and a run repeats
 exactly only at the same count.
@@ -102,7 +115,8 @@ regenerates the test cases from the reference model.
 | `constraints/` | SDC of each level for the `func` and `shift` modes |
 | `flow/` | Technology set-up, synthesis, floorplan, power grid, placement, scan, clock tree, routing, hold repair, views and pictures |
 | `scripts/` | The project's own checks and their tests |
-| `signoff/` | Sign-off configuration of each level, with the locked limits, and the pending list |
+| `signoff/` | Sign-off configuration of each level and of release 1.3's levels, with the locked limits, and the pending list |
+| `eco/` | Release 1.3: patches to the RTL, testbench and model, the partition's logical patch, design files and make rules |
 | `runs/` | The table of runs, one record for each run that decided something, pictures, recorded sign-off figures |
 
 ## Hand-off
@@ -132,16 +146,17 @@ integration guide. What goes with it:
   The written margins are in `flow/stage_margins.toml`, which
   `make stage-margins` reads, and the flow's repair margins are set in each
   level's settings.
-- The views that `make handoff` writes into `build/handoff/LEVEL` for both
-  levels, none of them committed. `make signoff` runs it after sign-off.
+- The views of release 1.3 that `make handoff` writes into
+  `build/handoff/LEVEL` for both levels, none of them committed.
+  `make signoff` runs it after sign-off.
 
 | View | Files | Made from |
 |---|---|---|
-| Layout | `LEVEL.gds` | copy of `build/LEVEL/final.gds` |
-| Abstract | `LEVEL.lef` | partition: copy of the views the top was built with; top: `flow/handoff.tcl` |
+| Layout | `LEVEL.gds` | copy of `build/eco/LEVEL/final.gds` (the top's own layout is the base's, with the patched partition inside) |
+| Abstract | `LEVEL.lef` | partition: copy of release 1.3's views in `build/eco/rds_part`, which the top is signed off with; top: `flow/handoff.tcl` |
 | Timing models | `LEVEL_slow.lib`, `_typ.lib`, `_fast.lib` | as the abstract, one corner an OpenROAD session |
-| Netlist | `LEVEL.v` | copy of `build/LEVEL/final.v` |
-| Parasitics | `LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | `build/LEVEL/final.spef` with capacitance times 1.12, 1.0 and 0.88 (`flow/scale_spef.py`) |
+| Netlist | `LEVEL.v` | copy of `build/eco/rds_part/final.v` and of the top's base `build/rds_top/final.v` |
+| Parasitics | `LEVEL_slow.spef`, `_typ.spef`, `_fast.spef` | the same folders' `final.spef` with capacitance times 1.12, 1.0 and 0.88 (`flow/scale_spef.py`) |
 | Constraints | `LEVEL_MODE_CORNER.sdc` (`func` and `shift` at `slow`, `typ` and `fast`) | `constraints/` with the port budgets' clock reference as numbers, one mode and corner an OpenROAD session (`flow/handoff_sdc.tcl`) |
 | Insertion delay | `rds_top_slow.clock`, `_typ.clock`, `_fast.clock` | `flow/handoff.tcl` |
 
