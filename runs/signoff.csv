@@ -47,3 +47,19 @@ rds_top,setup_slack_ns,0.350047
 rds_top,synth_cells,15183
 rds_top,timed_endpoints,22658
 rds_top,wire_length_um,2.41956e+06
+rds_top_eco,bench_cycles,8386
+rds_top_eco,bench_event_cycles,60
+rds_top_eco,bench_latency_cycles,162
+rds_top_eco,cell_area_um2,549115
+rds_top_eco,core_area_um2,8.13562e+06
+rds_top_eco,die_area_um2,8.2091e+06
+rds_top_eco,excepted_endpoints,2928
+rds_top_eco,exceptions,16
+rds_top_eco,hold_slack_ns,0.092072
+rds_top_eco,max_delays_ns,7.485
+rds_top_eco,period_ns,7.485
+rds_top_eco,power_mw,125.223
+rds_top_eco,setup_slack_ns,0.350047
+rds_top_eco,synth_cells,15183
+rds_top_eco,timed_endpoints,22658
+rds_top_eco,wire_length_um,2.41956e+06

@@ -15,28 +15,33 @@ partitions as blocks, the receivers in the north band and the reorder banks
 in the south band. The clock's trunk, roots and chains as the clock-tree
 stage built them are in `runs/pictures/rds_top_clock.png`.
 
-**Release 1.2** (commit 7f97213, runs P14 and T16) is the signed-off
-layout, and the figures below are its own unless a row names another run.
-It adds spare cells to both levels and a routed repair that reroutes only
-what it changes. Its whole run from a clean clone gives SIGNOFF PASS on both
-levels with the lock check run, and both levels' `signoff run --release`
-pass (see Releases, Status and `runs/release_1_2.rst`).
+**Release 1.3** (commit b4adf4f, runs P15 and T17) is the signed-off
+layout. It gives each partition's overflow counters read-and-clear aliases,
+built in the metal and via layers of release 1.2's partition: 26 spares
+reconnected, no cell added, removed, moved or resized, the fill and every
+layer below Metal1 unchanged, 81 nets rerouted. The top's own layout is
+release 1.2's. Its whole run from a clean clone gives SIGNOFF PASS on both
+levels with the lock check run, and both levels' `signoff run --release` pass (see Releases, Status and
+`runs/release_1_3.rst`). The figures below are release 1.3's unless a row
+names another run; where the patch changes nothing they equal release
+1.2's.
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates, scan flops,
 clock gates and 0.25 ns of uncertainty, and hold at every corner. The RTL is
 frozen from commit a2e20cd, and the die with it, with one change since for a
-failing test. Every figure is from runs P14 and T16 of commit 7f97213
-(release 1.2) unless a row names another.
+failing test; release 1.3's change is a patch on copies (`eco/`). Every
+figure is from runs P15 and T17 of commit b4adf4f (release 1.3) unless a row
+names another.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, partition | 133.6 MHz (7.485 ns) | setup +1.010 ns, met in both modes at every corner | sign-off, P14 |
-| Core clock, top | 133.6 MHz (7.485 ns) | setup +0.350 ns, met in both modes at every corner; +0.363 ns in flat timing | sign-off and `scripts/flat_timing.py`, T16 |
+| Core clock, partition | 133.6 MHz (7.485 ns) | setup +0.744 ns (+1.010 ns in release 1.2), met in both modes at every corner | sign-off, P15 |
+| Core clock, top | 133.6 MHz (7.485 ns) | setup +0.350 ns, met in both modes at every corner; +0.363 ns in flat timing | sign-off and `scripts/flat_timing.py`, T17 with P15 |
 | Ring clock | 20 MHz, 1.0 ns setup uncertainty | met in sign-off | sign-off, T16 |
 | Scan shift | 20 MHz | setup +3.805 ns (partition) and +2.514 ns (top) at the slow corner; every chain shifts | sign-off and `scripts/scan_shift.py`, P12 and T14 |
-| Hold | no negative slack, 50 ps uncertainty | partition +0.051 ns, top +0.092 ns, at the fast corner; +0.051 ns in flat timing | sign-off and `scripts/flat_timing.py`, P14 and T16 |
+| Hold | no negative slack, 50 ps uncertainty | partition +0.051 ns, top +0.092 ns, at the fast corner; +0.051 ns in flat timing | sign-off and `scripts/flat_timing.py`, P15 and T17 |
 | Port budgets | input 3.3 ns, output 3.8 ns, ring ports 22 ns | in both modes' constraints; sign-off's sdc and constrained checks pass | sign-off, P12 and T14 |
 | Modes | functional and scan shift, full scan, clock gating | every one of 23,586 flops on one of nine chains; clock gates with a test enable | `scripts/scan_shift.py`, T14 |
 | Throughput | one event per 60 cycles | 60 cycles (`bench_event_cycles`) | bench workload, sign-off of T14 |
@@ -45,15 +50,16 @@ failing test. Every figure is from runs P14 and T16 of commit 7f97213
 | Partition utilisation | 52% | 52.19% at the floorplan, 60.14% routed | `scripts/partition_area.py`, sign-off of P12 |
 | Channels between partitions | 30 um at most | 30.00 um | `scripts/partition_area.py`, T14 |
 | Die | 1,280 um high, 5:1, fixed at RTL freeze | 6,413.36 by 1,280 um (8,209,101 um2), the locked goal | sign-off's goals, T14 |
-| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | 0.317 ns slow, 0.215 ns fast; 0.241 ns inside a partition; 0.287 ns between the top's branches at the slow corner | `scripts/clock_skew.py`, T16 with P14 |
-| Insertion delay, flat | 5.1 ns | 3.781 ns slow, 1.712 ns fast | `scripts/clock_skew.py`, T16 with P14 |
-| Static IR drop | 2.5% per rail, 1.5% partition, 1.0% top | partition 0.111% (1.33 mV), top 0.177% (2.13 mV) | sign-off, P14 and T16 |
+| Skew, flat over both levels | 0.6 ns (0.3 partition, 0.3 top) | 0.317 ns slow; 0.241 ns inside a partition; 0.287 ns between the top's branches at the slow corner | `scripts/clock_skew.py`, T17 with P15 |
+| Insertion delay, flat | 5.1 ns | 3.781 ns slow | `scripts/clock_skew.py`, T17 with P15 |
+| Static IR drop | 2.5% per rail, 1.5% partition, 1.0% top | partition 0.111% (1.33 mV), top 0.177% (2.13 mV) | sign-off, P15 and T17 |
 | Max transition | 1.5 ns data, 0.6 ns clock; 150 ps clock at the typical corner in sign-off | met; clock slew 81.6 ps (partition) and 102.9 ps (top) at the typical corner | sign-off, P12 and T14 |
-| DRC and LVS | no marker | 0 markers, LVS passes, at both levels | sign-off, P14 and T16 |
+| DRC and LVS | no marker | 0 markers, LVS passes, at both levels | sign-off, P15 and T17 |
 | Stage margins | every endpoint that meets a stage's written setup margin meets setup once routed | no miss at placement (2.45 ns), clock tree (0.55 ns) or global route (0.7 ns), both modes, both levels | `scripts/stage_margins.py`, P14 and T16 |
 | Pre-route against extracted capacitance | within 10% on 90% of nets over 200 um | 51.8% at placement on P14 (open); 61.6% at global route with a density model on P12, 47.9% on the held-out top T14 | `scripts/rc_fit.py` |
-| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) at the top | sign-off, T16 |
-| Coverage | 90% lines and branches | 99.04% lines, 97.97% branches | sign-off, T16 |
+| Mutants | 85% of all, 70% of control | 28 of 30 (93.3%), 20 of 20 (100%) at the top; 29 of 30, 19 of 20 in the partition's draw | sign-off, T17 and P15 |
+| Coverage | 90% lines and branches | 99.05% lines, 97.97% branches | sign-off, T17 |
+| Metal-only change (release 1.3) | no cell added, removed, resized or moved; fill and base layers unchanged | 0, 0, 0, 0; fill and base layers unchanged; 81 nets rerouted (goal 81) on Metal1 to Metal5 | sign-off's frozen check and `scripts/repair_reach.py`, P15 |
 
 ## Releases
 
@@ -61,6 +67,7 @@ failing test. Every figure is from runs P14 and T16 of commit 7f97213
 |---|---|---|---|---|
 | 1.0 | ae4beeb | P10, T12 | First layout of both levels signed off: the top's clock as roots balanced on routed wires, the slow clock pins buffered after the incremental global route | SIGNOFF PASS on both levels; the branch share of the skew (0.434 ns) and the capacitance correlation open |
 | 1.1 | 607bf2b | P12, T14 | The top node refuses a boundary write in the cycle after an apply request (an RTL change for a failing unit-bench case), the partition's views written without the driving cell, the top's roots balanced again on the extracted wires | SIGNOFF PASS on both levels, with the lock check not applicable in that clone; branch share 0.350 ns and the capacitance correlation open; no `--release` run |
+| 1.3 | b4adf4f | P15, T17 on T16's base | Read-and-clear aliases OVERFLOW_CLR_j_r of the partition's overflow counters, as a metal-only change on the 1.2 partition: 26 spares reconnected by 112 pin moves, 77 nets changed and 81 rerouted; masks Metal1 to Metal5 and Via1 to Via4 of the partition, the top's own layout unchanged | SIGNOFF PASS on both levels in the whole run from a clean clone (107 minutes at eight threads), with the lock check run; both levels' `signoff run --release` pass; the partition's spare reach after the change and the capacitance correlation open |
 | 1.2 | 7f97213 | P14, T16 | Spare cell islands in both levels, a routed repair that reroutes only the nets it changes, the hand-off SDC with the clock reference as numbers, buffers at both clock pins, the top's tree nets clustered before the tree builder, the top node on one root, the top's banks trimmed to 0.6 ns | SIGNOFF PASS on both levels in the whole run from a clean clone (202 minutes at eight threads), with the lock check run; `--release` SIGNOFF PASS on both levels; the capacitance correlation open |
 
 ## Building and testing
@@ -75,8 +82,8 @@ copies (`make verify-eco`: the patched model's checks, both levels' release
 `overflow_clear` run fails on release 1.2's RTL), the partition's flow
 through placement with its constraint, macro, supply and floorplan checks,
 the flow checks' own tests, and `signoff run --early` on both levels. On a
-clean clone with an empty home it took 10.2 minutes at four threads at
-commit 96c9cbc.
+clean clone with an empty home it took 10.4 minutes at four threads at
+commit 8c67b71.
 
 `make rds_part` and `make rds_top` carry each level to GDS, each through a
 last clock, setup and hold repair on its routed database (`flow/eco.tcl`)
@@ -184,6 +191,58 @@ more than 5 ps. On the views of runs P12 and T14 the largest difference was
 
 ## Status
 
+Figures and verdicts of release 1.3 come from commit b4adf4f and its whole
+run from a clean clone, runs P15 and T17 (`runs/release_1_3.rst`): SIGNOFF
+PASS on both levels with the lock check run, and `signoff run --release`
+SIGNOFF PASS on both levels. Its development runs E1 to E4 are in
+`runs/eco_1_3_development.rst`.
+
+Release 1.3, closed:
+- The read-and-clear aliases OVERFLOW_CLR_j_r are specified in the
+  interface specification (register table with a Release column, and the
+  requests that meet an alias), in the reference model and in the bench's
+  `overflow_clear` run, which clears all 48 aliases mid-traffic and saw an
+  increment in the cycle before, in and after the clear (24, 30 and 25
+  times). It fails on release 1.2's RTL (status ADDRESS), which
+  `make test-eco-on-base` checks in CI, and passes on the patched RTL and in
+  gatesim on the synthesised and ECO netlists of both levels.
+- The patch is metal-only: sign-off's frozen check passes at both levels
+  with the 1.2 base as its start (placement, base layers, clock tree, pins
+  and outline unchanged; TopVia1 and above unchanged in the partition, every
+  layer of the top's own layout unchanged), cells added, removed, resized and
+  moved are 0, the fill is unchanged and the partition's base digest equals
+  1.2's. Equivalence proves the ECO netlist against the resynthesised
+  patched RTL. The changed masks are Metal1 (Via1 enclosures only) to Metal5
+  and Via1 to Via4 of the partition. 81 nets are rerouted, the patch's 77
+  and 4 neighbours; no antenna diode or delay cell was needed. The worst new
+  path has +0.744 ns of setup at the slow corner and +0.169 ns of hold at the
+  fast one.
+- Flat timing, flat skew, scan shift, the four-state check, partition area,
+  the top's spare report and the hand-off timing pass on release 1.3's
+  netlists (`make eco-checks`); `make handoff` writes release 1.3's views.
+- The top's DRC time: the whole run runs the kit's extra rules (six flat,
+  single-threaded KLayout sessions, 3,636 s in all) and `--release` leaves
+  them out for a design of over 10,000 cells (588 s), on the same GDS with
+  the same table decks. Release 1.2's two logs were not kept.
+
+Release 1.3, open:
+- The partition's spare reach after the change (`spare_report`, in
+  `signoff/pending`): islands 0, 1 and 3 gave their gates, so the west edge
+  lies 831 to 939 um from the nearest free gate of seven types, against the
+  500 um of the base. `make signoff` ends with make's error status from this
+  check alone.
+- Bit 13's load-data gate in island 1 stands 499.6 um from the register it
+  reads and 505.6 um from the farthest cell it drives, 1% beyond the islands'
+  500 um reach; its path meets timing.
+- The partition's own mutant draw, now with all twelve runs, leaves
+  `rds_mapper.sv:116` (`frame_slot == 2` stuck at 1 in a commit enable) alive
+  besides `new_valid`. Its bar passes (29 of 30, 19 of 20); no better test is
+  written yet.
+- Sign-off's cell count reads a cell with no connection in the base as absent,
+  so connecting an island's `tiehi` counted as an added cell in run E2. The
+  patch takes its constants from the base's tie-high nets beside the
+  islands instead; the islands' `tiehi` cells stay free.
+
 Figures and verdicts of release 1.2 come from commit 7f97213 and its whole
 run from a clean clone, runs P14 and T16 (`runs/release_1_2.rst`): SIGNOFF
 PASS on both levels with the lock check run, and `signoff run --release`
@@ -290,8 +349,9 @@ Open:
 - The routed repair still takes out all fill and places it again. In run
   P14 the new fill differs from the routed database's at 88 added, 198
   removed and 21 resized fill cells of 50,913, all within 51 um of a new
-  cell, and at the top at 37, 65 and 13; no held net's wire changes. A metal-only ECO must keep the fill. A pin without access after the
-  repair (DRT-1231) is not handled; it did not occur.
+  cell, and at the top at 37, 65 and 13; no held net's wire changes. Release 1.3's metal-only stage (`flow/metal_eco.tcl`) keeps the fill
+  exactly. A pin without access (DRT-1231) is still not handled in either
+  stage; it occurred in neither.
 - The test of the shift check has one failing case (`stuck_enable`, listed
   in `tests/check_misses` with its cause): the register it holds in capture
   loads the same bit in capture as in shift, so the damage cannot show.
