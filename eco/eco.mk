@@ -189,3 +189,13 @@ test-eco-on-base: eco-sources
 	  && grep -q "answered with status 4" build/signoff/eco_on_base.log \
 	  && echo "test-eco-on-base: the run fails on release 1.2's RTL, as it must" \
 	  || { echo "test-eco-on-base: FAIL, the run did not fail on release 1.2's RTL"; exit 1; }
+
+# Picture of the partition's change: the changed nets' wires over the cells,
+# with the spare islands apart, from the nets that the repair reach check
+# lists as changed.
+.PHONY: eco-picture
+eco-picture: $(ECO_PART)/final.def
+	$(PYTHON) scripts/repair_reach.py rds_part --before build/rds_part/final.def --after $(ECO_PART)/final.def \
+	  --out $(ECO_CHECKS)/repair_reach
+	$(PYTHON_EXE) flow/eco_picture.py $(ECO_PART)/final.def $(ECO_CHECKS)/repair_reach/rds_part_changed_nets.txt \
+	  $(ECO_PART)/rds_part_eco.png $(KIT_LEF)

@@ -100,6 +100,15 @@ Before and after
      - 0.111%
      - 0.111%
 
+The picture (``make eco-picture``, from P15's DEF) shows the 81 rerouted
+nets in red over the partition's cells, with the spare islands in green:
+the counter block and islands 0 and 3 in the north-west, island 1 south of
+them beside the chain's registers, and the address and write bits that run
+again along the south edge to the chain's output registers at the east
+edge.
+
+.. image:: pictures/rds_part_eco.png
+
 New paths
 ---------
 

@@ -10,10 +10,12 @@ as two levels: `rds_top` with four copies of the hardened partition
 
 ![Routed top level](runs/pictures/rds_top_routed.png)
 
-The picture is the routed top of run T16 (release 1.2), with the four
+The picture is the routed top of run T16, which is release 1.3's top as
+well, with the four
 partitions as blocks, the receivers in the north band and the reorder banks
 in the south band. The clock's trunk, roots and chains as the clock-tree
-stage built them are in `runs/pictures/rds_top_clock.png`.
+stage built them are in `runs/pictures/rds_top_clock.png`, and release
+1.3's rerouted nets over the partition in `runs/pictures/rds_part_eco.png`.
 
 **Release 1.3** (commit b4adf4f, runs P15 and T17) is the signed-off
 layout. It gives each partition's overflow counters read-and-clear aliases,
