@@ -238,8 +238,15 @@ Release 1.3, open:
   500 um reach; its path meets timing.
 - The partition's own mutant draw, now with all twelve runs, leaves
   `rds_mapper.sv:116` (`frame_slot == 2` stuck at 1 in a commit enable) alive
-  besides `new_valid`. Its bar passes (29 of 30, 19 of 20); no better test is
-  written yet.
+  besides `new_valid`. Its bar passes (29 of 30, 19 of 20). The mutant writes
+  a verdict's counts into all four slots of link 0's committed counts, but the
+  scheduler reads only the slot just written, from the cycle after its commit
+  and before the next verdict 60 cycles later. A simulation of the twelve runs
+  with a correct copy of the counts beside the mutant's saw no read differ,
+  and a SymbiYosys proof on `rds_event_timer` showed verdicts at least 60
+  cycles apart with each read following its own slot's commit. Both were
+  made outside the repository and are not committed. No bench change can
+  catch it, so it stays a survivor.
 - Sign-off's cell count reads a cell with no connection in the base as absent,
   so connecting an island's `tiehi` counted as an added cell in run E2. The
   patch takes its constants from the base's tie-high nets beside the
