@@ -207,7 +207,8 @@ Release 1.3, closed:
   increment in the cycle before, in and after the clear (24, 30 and 25
   times). It fails on release 1.2's RTL (status ADDRESS), which
   `make test-eco-on-base` checks in CI, and passes on the patched RTL and in
-  gatesim on the synthesised and ECO netlists of both levels.
+  gatesim on the partition's synthesised and ECO netlists and on the top's
+  netlists, where the partitions are simulated as their patched RTL.
 - The patch is metal-only: sign-off's frozen check passes at both levels
   with the 1.2 base as its start (placement, base layers, clock tree, pins
   and outline unchanged; TopVia1 and above unchanged in the partition, every
