@@ -84,8 +84,8 @@ copies (`make verify-eco`: the patched model's checks, both levels' release
 `overflow_clear` run fails on release 1.2's RTL), the partition's flow
 through placement with its constraint, macro, supply and floorplan checks,
 the flow checks' own tests, and `signoff run --early` on both levels. On a
-clean clone with an empty home it took 10.4 minutes at four threads at
-commit 8c67b71.
+clean clone with an empty home it took 8.0 minutes at four threads at
+commit 7118546 (10.4 minutes at 8c67b71).
 
 `make rds_part` and `make rds_top` carry each level to GDS, each through a
 last clock, setup and hold repair on its routed database (`flow/eco.tcl`)
