@@ -520,11 +520,9 @@ The ring enters on ``ring_in_valid`` and ``ring_in_data`` and leaves on
 ``ring_out`` to the next. A packet is three valid words in consecutive
 ``ring_clk`` cycles. A request whose hop count is zero on arrival is for this
 block, and any other is passed on with its hop count decreased by one, so the
-block's place in the ring sets the hop count with which you address it. A
-passing word leaves ``ring_out`` two ``ring_clk`` cycles after it arrives, or
-later while the bridge's bypass FIFO holds words, and no word is lost. The
-packet format, the answer status and the register map are in the interface
-specification.
+block's place in the ring sets the hop count with which you address it. The
+packet format, the timing of passing words and answers, the answer status and
+the register map are in the interface specification.
 
 Views
 -----

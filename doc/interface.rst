@@ -35,7 +35,7 @@ Top-level ports
      - 1
      - 
      - west
-     - Ring clock, 20 MHz
+     - Ring clock, 20 MHz at most
    * - ``ring_rst_n``
      - in
      - 1
@@ -237,6 +237,13 @@ address claims the access: for a read it replaces the data with the
 register's value, for a write it writes the data, and in both cases it sets
 the status to DONE.
 
+An access runs in the core cycle in which its node claims it, and a rule that
+names the cycle of a write counts that cycle in window cycles at the ``rx``
+pins. The top node claims an access in the core cycle that ends at the fifth
+``core_clk`` edge (the sixth if the synchroniser's first stage misses an edge)
+after the ``ring_clk`` edge that follows the one that samples the request's
+word 2. The node of partition p claims it 2p + 2 cycles after the top node.
+
 .. list-table:: Chain fields
    :header-rows: 1
 
@@ -360,7 +367,9 @@ Ring packets
 A packet is three valid words in consecutive ``ring_clk`` cycles. Between
 packets the ring may be idle for any number of cycles or not at all. A
 packet that is cut short (valid low before its third word) is passed on as
-far as it came if it was passing, and dropped if it was for this chip.
+far as it came if it was passing, and dropped if the bridge took it. A request
+for this chip that is answered in place (BUSY or RESET) is passed on as that
+answer, as far as it came.
 
 .. list-table:: Packet words
    :header-rows: 1
@@ -403,11 +412,16 @@ and, in word 2, the read value for a read that was run and the request's word
 passing packet. An answer to an access that was run is sent as soon as the
 ring is between packets.
 
-A passing word leaves ``ring_out`` two ``ring_clk`` cycles after it arrives,
-or later while the bypass FIFO holds words. Words are never lost, reordered
-or interleaved with an answer. A request for this chip is taken only when no
-access is outstanding, no answer is waiting or leaving, the FIFO is empty and
-the core is out of reset.
+Words leave ``ring_out`` in the order in which they arrive, one a cycle,
+each two ``ring_clk`` cycles after it arrives or, while an answer or earlier
+words hold ``ring_out``, as soon after that as ``ring_out`` is free. An answer
+goes out whole between two packets, and the idle cycle that ends a packet cut
+short is kept as a gap. A request for this chip is taken only when no access
+is outstanding, no answer is waiting or leaving, the FIFO is empty and the
+core is out of reset. The bridge decides on a request's word 0. A request
+whose word 0 is on ``ring_in`` before the answer's word 1 is on ``ring_out``
+is answered BUSY, and from that cycle on the answer no longer counts as
+leaving.
 
 Requests that meet
 ------------------
@@ -438,11 +452,11 @@ Requests that meet
    * - Error counter write near an increment
      - Never in one cycle. A write that lands before the counter's increment (up to 18 cycles after the window ends) is incremented, a later one stands
    * - LINK_MASK write while a window is open
-     - The receivers take the new mask from the cycle after the write. A link masked before its window ends commits zero and counts nothing for that window
+     - The receivers take the new mask from the cycle after the write. A link masked before its window ends commits zero and counts nothing for that window. A link unmasked in a window is checked from the cycle after the write, as though no word had arrived before it
    * - Re-lock request in the last cycle of a window
      - That window finishes with its verdicts and is read and sent. An earlier request abandons it
    * - Apply pending at a re-lock
-     - Stays pending and is carried out at the first window start after the timer locks again
+     - Stays pending and is carried out at the start of the window that the locking header opens
    * - Counter at its maximum and an increment
      - Stays at the maximum
    * - Shadow boundary write and ``evt_apply`` in one cycle
@@ -452,7 +466,7 @@ Requests that meet
    * - Apply request while the timer is unlocked
      - All partitions copy within a few cycles, before any later access is answered
    * - Shadow boundary write while an apply is pending
-     - Refused, status REFUSED, no partition changes. At the specified clocks the next ring access reaches the core about 65 core cycles after the apply request, after the window start that carries the apply out, so the refusal is seen only with a faster ring
+     - Refused, status REFUSED, no partition changes. At the specified clocks the next ring access reaches the core about 65 core cycles after the apply request, after the window start that carries the apply out, so the refusal is not seen at the ports at the rated clocks
    * - Ring request for this chip while an access is outstanding or an answer is leaving
      - Answered in place with status BUSY
    * - Ring request for this chip while the core is in reset
@@ -465,6 +479,8 @@ Requests that meet
      - The answer waits for the end of the packet. Words arriving meanwhile follow it from the FIFO
    * - Re-lock request while a window is open
      - The window is abandoned without a verdict, earlier events complete
+   * - Re-lock request written in the cycle in which the locking header is at the ``rx`` pins
+     - The re-lock wins. That header is neither noted nor locked to, and the timer notes the next header that it sees
    * - Re-lock or apply in one COMMAND write
      - Both actions are taken, the re-lock first
    * - Headers of several links in one cycle while the timer is unlocked

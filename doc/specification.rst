@@ -170,7 +170,9 @@ rest of that window.
      - FORMAT
      - An object or trailer before the header, a second header, or a word with code 2'b11
 
-At the trailer the checks are made in the order LONG, COUNT, CRC. Words after
+At the trailer the checks are made in the order LONG, COUNT, CRC. A fault
+seen in window cycle 59, such as a 53rd object, decides the cause ahead of
+TRUNCATED. Words after
 the trailer in the same window are ignored. A header in window cycle 4 or
 later is LATE whatever its event and link numbers. A frame that runs past the end of
 its window is TRUNCATED, and its remaining words fall into the next window,
@@ -419,7 +421,7 @@ Clocks, resets and modes
      - 0.25 / 0.05 ns
      - Everything but the ring side of the bridge
    * - ``ring_clk``
-     - 50 ns (20 MHz), asynchronous
+     - 50 ns or more (20 MHz at most), asynchronous
      - 1.0 / 0.05 ns
      - Ring side of ``rds_ring_bridge``, top level only
 
@@ -430,9 +432,10 @@ reset flag described below. There is no divided clock.
 ``core_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
 released through ``rds_reset_sync`` after two edges of their clock. Each
 partition synchronises ``core_rst_n`` itself. Partitions act only on event
-strobes from the top, and the top sends its first strobe at least 16 cycles
-after its own release, because locking takes at least one whole event. A
-one-cycle difference between the levels' releases is therefore harmless.
+strobes from the top, and the top sends its first strobe at least five cycles
+after its own release (evt_window of a lock to a header in the fourth cycle
+after core_rst_n rises). A one-cycle difference between the levels' releases
+is therefore harmless.
 
 A core reset alone clears all core state, including the timer's lock, the
 configuration registers and the counters. The links are ignored while it is
