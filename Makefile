@@ -184,12 +184,12 @@ $(eval $(call level_stages,rds_top,$(PART_VIEW_FILES),$(PART_VIEWS)/final.gds))
 # Partition views for the top, from the routed partition, each corner in a
 # session of its own so that no corner's clock-to-output leaks into another's
 # model. Early views of the placed partition serve the constraint checks.
-build/rds_part/views.key: build/rds_part/final.odb build/rds_part/final.spef flow/views.tcl $(COMMON) \
+build/rds_part/views.key: build/rds_part/final.odb build/rds_part/final.spef flow/views.tcl flow/scale_spef.py $(COMMON) \
   flow/rds_part/settings.tcl constraints/rds_part_func.sdc
 $(PART_VIEW_FILES) &: build/rds_part/views.key
 	@echo "== rds_part: abstract and timing views of the routed partition"
 	for corner in slow typ fast; do \
-	  LEVEL=rds_part OUT=build/rds_part STAGE=final VIEWS=$(PART_VIEWS) CORNER=$$corner \
+	  LEVEL=rds_part OUT=build/rds_part STAGE=final VIEWS=$(PART_VIEWS) CORNER=$$corner PYTHON=$(PYTHON) \
 	    $(OPENROAD) flow/views.tcl > build/rds_part/views_$$corner.log || exit 1; \
 	done
 build/rds_part/early_views.key: build/rds_part/4_place.odb flow/views.tcl $(COMMON) \

@@ -14,8 +14,16 @@ if {$stage ne "4_place"} {
 }
 read_sdc $sdc_func
 source flow/layer_rc.tcl
+
+# The routed partition is timed on its extraction at sign-off's capacitance
+# for the corner, as every stage from the clock tree on and the hand-off SPEF
+# time it: 1.12 times the kit's nominal rules at the slow corner, 1.0 at the
+# typical and 0.88 at the fast one. The placed partition's early views use
+# the placement estimate, as the placement stage does.
 if {$stage eq "final"} {
-  read_spef $out/final.spef
+  set factor [dict get {slow 1.12 typ 1.0 fast 0.88} $corner]
+  exec $::env(PYTHON) flow/scale_spef.py $out/final.spef $views/${design}_views_$corner.spef --factor $factor
+  read_spef $views/${design}_views_$corner.spef
 } else {
   estimate_parasitics -placement
 }
