@@ -38,7 +38,7 @@ export KIT_CELLS := $(KIT)/cells.tcl
 export BLOCK_VIEWS := $(PART_VIEWS)
 
 .PHONY: all kit rds_part rds_top views handoff ci verify test-units check-floorplan check-scan test-flow early \
-  signoff-base signoff-part release-base FORCE
+  signoff signoff-part release FORCE
 all: rds_part rds_top
 
 # Stage keys hash the inputs' content and keep their date while it holds, so
@@ -202,19 +202,18 @@ $(PART_EARLY_FILES) &: build/rds_part/early_views.key
 	done
 views: $(PART_VIEW_FILES)
 
-# Hand-off views of release 1.3 for chip integration, in build/handoff/LEVEL:
-# the patched partition, and the top's own layout of the 1.2 base with the
-# patched partition inside. Each corner's parasitics are the final extraction
-# times sign-off's capacitance scaling (1.12 slow, 0.88 fast), the figures
-# that sign-off's own per-corner SPEF carries. The partition's abstract and
-# models are those that the top is signed off with; the top's are written
-# from its final database, one corner a session.
+# Hand-off views for chip integration, in build/handoff/LEVEL. Each corner's
+# parasitics are the final extraction times sign-off's capacitance scaling
+# (1.12 slow, 0.88 fast), the figures that sign-off's own per-corner SPEF
+# carries. The partition's abstract and models are those that the top is
+# signed off with; the top's are written from its final database, one corner
+# a session.
 HANDOFF := build/handoff
-HANDOFF_FROM_rds_part := build/eco/rds_part
+HANDOFF_FROM_rds_part := build/rds_part
 HANDOFF_FROM_rds_top := build/rds_top
-HANDOFF_GDS_rds_part := build/eco/rds_part/final.gds
-HANDOFF_GDS_rds_top := build/eco/rds_top/final.gds
-HANDOFF_VIEWS := build/eco/rds_part
+HANDOFF_GDS_rds_part := build/rds_part/final.gds
+HANDOFF_GDS_rds_top := build/rds_top/final.gds
+HANDOFF_VIEWS := build/rds_part
 HANDOFF_VIEW_FILES := $(HANDOFF_VIEWS)/rds_part.lef $(foreach corner,slow typ fast,$(HANDOFF_VIEWS)/rds_part_$(corner).lib)
 handoff_copies = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .v _slow.spef _typ.spef _fast.spef)
 handoff_models = $(addprefix $(HANDOFF)/$(1)/$(1),.lef _slow.lib _typ.lib _fast.lib)
@@ -331,17 +330,14 @@ early: build/rds_part/4_place.odb build/rds_top/synth.v $(PART_EARLY_FILES)
 # The project's own design checks, where they are set up.
 -include flow/checks.mk
 
-# Release 1.3, a metal-only change on the 1.2 base
-include eco/eco.mk
 PROJECT_CHECKS := $(if $(wildcard flow/checks.mk),checks)
 
-# Sign-off of the 1.2 base of both levels, as release 1.2 was signed off:
-# every level from RTL to GDS and the flow's checks of both levels, then a
-# whole sign-off run of each level with its figures recorded, the hand-off
-# views, and the project's design checks on what sign-off extracted. The
-# partition's sign-off runs while the top is built, and comes first since the
-# top's levels check reads its verdict. All go ahead, and the target fails if
-# any does. Release 1.3's own sign-off (make signoff) is in eco/eco.mk.
+# Sign-off: every level from RTL to GDS and the flow's checks of both levels,
+# then a whole sign-off run of each level with its figures recorded, the
+# hand-off views, and the project's design checks on what sign-off extracted.
+# The partition's sign-off runs while the top is built, and comes first since
+# the top's levels check reads its verdict. All go ahead, and the target fails
+# if any does.
 signoff-part: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_part/rds_part_routed.png \
   $(call endpoint_files,rds_part)
 	@echo "== rds_part: sign-off"
@@ -349,23 +345,19 @@ signoff-part: build/rds_part/final.gds $(PART_VIEW_FILES) build/rds_part/rds_par
 	$(SIGNOFF) run signoff/rds_part.toml --record --out build/signoff/rds_part > build/signoff/rds_part.log 2>&1; \
 	  echo $$? > build/signoff/rds_part.status; tail -1 build/signoff/rds_part.log
 
-# The hand-off views are release 1.3's, so the base's own checks leave out
-# their comparison with sign-off.
-BASE_CHECKS = $(filter-out handoff-timing,$(CHECKS))
-
-signoff-base:
+signoff:
 	status=0; \
 	$(MAKE) -j2 signoff-part build/rds_top/final.gds build/rds_top/rds_top_routed.png \
 	  build/rds_top/rds_top_clock.png check-floorplan check-scan $(call endpoint_files,rds_top) || status=1; \
 	[ "$$(cat build/signoff/rds_part.status)" = 0 ] || status=1; \
 	$(SIGNOFF) run signoff/rds_top.toml --record --out build/signoff/rds_top || status=1; \
-	$(if $(PROJECT_CHECKS),$(MAKE) $(PROJECT_CHECKS) CHECKS="$(BASE_CHECKS)" || status=1;) \
+	$(MAKE) handoff || status=1; \
+	$(if $(PROJECT_CHECKS),$(MAKE) $(PROJECT_CHECKS) || status=1;) \
 	exit $$status
 
-# The release bars of both levels of the base on what make signoff-base
-# built, side by side, each in a folder of its own. Both run before the target
-# fails.
-release-base:
+# The release bars of both levels on what make signoff built, side by side,
+# each in a folder of its own. Both run before the target fails.
+release:
 	mkdir -p build/signoff
 	status=0; \
 	for level in rds_part rds_top; do \
@@ -392,4 +384,4 @@ test-units:
 
 # The RTL checks, the partition through placement with its constraint, macro,
 # supply, floorplan and scan checks, then the early sign-off of both levels.
-ci: verify verify-eco build/rds_part/constraints.ok build/rds_part/floorplan.ok build/rds_part/scan.ok test-flow early
+ci: verify build/rds_part/constraints.ok build/rds_part/floorplan.ok build/rds_part/scan.ok test-flow early

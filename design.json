@@ -57,7 +57,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=overflow",
+      "+test=overflow_clear",
       "+test=errors",
       "+test=links",
       "+test=lock",

@@ -46,7 +46,18 @@
     "instance": "dut.u_part0",
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=overflow_clear",
+      "+test=errors",
+      "+test=links",
+      "+test=lock",
+      "+test=identity",
+      "+test=boundaries",
+      "+test=order",
+      "+test=core_reset",
+      "+test=ring",
+      "+test=ring_reset",
+      "+test=random"
     ]
   },
   "spec": "doc/specification.rst",
