@@ -14,8 +14,11 @@ metal-only change (the specification's release 1.3 section, the RTL and
 logical patches, the stage and the sign-off configuration) added cases 30 to
 34. That review read the plan after a development run had built the patch
 and proved it equivalent, and the patch was changed for case 30 before
-release 1.3's run. Every fix is in the specification, and no requirement was
-eased.
+release 1.3's run. Case 35 is a fault of release 1.3 found after its
+release. For release 1.4 a fresh review of the requirements and of the
+specification with the timer's hold (Event timing) added cases 36 to 38; it
+read the plan after the RTL change had been written. Every fix is in the
+specification or the reference model, and no requirement was eased.
 
 The runs named below are runs of the top-level testbench (``+test=NAME``),
 unless a unit bench or a script is named.
@@ -200,6 +203,26 @@ unless a unit bench or a script is named.
      - low
      - The router takes up only the nets that it must move to clear a pin, and the goal for rerouted nets is the patch's 77 nets plus the 4 that the development run took up.
      - sign-off's goal ``nets_rerouted`` of release 1.3
+   * - 35
+     - Event E (474, slot 2) closes with 48 objects on every link, a re-lock request is claimed early in the window of E + 1, link 0 sends a header with 477 in E's window cycle 92 and links 1 to 11 send 478 (slot 2 again) with objects in cycle 93. The timer noted and locked at once, so the new window wrote slot 2's bank words during E's reads and its record replaced E's before the framers took it. E came out with event number 478 and 28 of 96 data words wrong.
+     - high
+     - After each window end the timer notes no header for 60 cycles, so a new lock's first window starts in the last closed event's window cycle 121 or later, after that event's last bank read (113), record take (161) and top bank read (207).
+     - ``lock``, whose second part runs the case for four events and the edges of the hold (a note in cycle 119 ignored, one in 120 taken), and fails on release 1.3's timer
+   * - 36
+     - The specification cleared a partition's running counts only at the verdict, and a window abandoned by a re-lock has none. Read as written, 8 objects of an abandoned window would carry into the next lock's window, which would write only 4 of its own 10 objects of that region and read 8 entries left by an earlier event.
+     - medium
+     - The specification and the ``evt_window`` row say that the running counts are also cleared at every window start. The RTL already did so.
+     - ``lock``, whose second part abandons a window that carries 8 objects and checks the next lock's 10 objects of that region
+   * - 37
+     - The hold reads as applying after any window end, while the first strobe after a core reset may come five cycles after the release.
+     - low
+     - The specification says that a core reset ends the hold, since it clears every event in flight.
+     - the model's ``relock_slot`` check (a core reset clears the hold); no bench run was checked for a lock within 60 cycles of a window end across a core reset
+   * - 38
+     - The reference model carried out a ring write before the window end of its cycle, so a re-lock claimed in window cycle 59 or 60 abandoned the event where the interface specification (a re-lock in the last cycle of a window) and the RTL let it finish. The hold's anchor then differed as well.
+     - medium
+     - The model closes a window in its cycle 59, after that cycle's words, and carries out a re-lock at the end of its cycle.
+     - the model's ``relock_last_cycle`` check (claims in cycles 58 to 61) and ``lock``, whose second part claims re-locks in cycles 58, 59 and 60
 
 Notes that are not faults were also raised. The arrival order at a chain
 follows the phases, so the specification lists it per region. A link with 52

@@ -142,7 +142,7 @@ captured by a flop. The cycles below are those at the partition pins.
      - in
      - 1
      - north
-     - A window starts, objects from now on belong to slot ``evt_slot``
+     - A window starts, objects from now on belong to slot ``evt_slot``, and the running counts are cleared
    * - ``evt_slot``
      - in
      - 2
@@ -478,7 +478,7 @@ Requests that meet
    * - Answer ready while a packet is passing
      - The answer waits for the end of the packet. Words arriving meanwhile follow it from the FIFO
    * - Re-lock request while a window is open
-     - The window is abandoned without a verdict, earlier events complete
+     - The window is abandoned without a verdict, earlier events complete. The timer notes no header at the ``rx`` pins before window cycle 120 of the last event whose window closed, so the new lock's first window never writes a slot, record or top bank word that an earlier event still reads
    * - Re-lock request written in the cycle in which the locking header is at the ``rx`` pins
      - The re-lock wins. That header is neither noted nor locked to, and the timer notes the next header that it sees
    * - Re-lock or apply in one COMMAND write

@@ -131,6 +131,17 @@ verdict, and no event is processed. A re-lock request abandons the window in
 progress. Its frames get no verdict and the event is never output. Every event
 whose window had closed before the request is read and sent as usual.
 
+A closed event still uses its slot after its window ends. Its bank reads run
+to window cycle 113, the framers take its event number and flags in cycle
+161, and its output reads the top banks up to cycle 207. The first window of
+a new lock can take the same slot, so the timer notes no header for 60 cycles
+after each window end. After a re-lock request the first header that the
+timer can note is at the ``rx`` pins in window cycle 120 of the last event
+whose window closed, and the new lock's first window starts in that event's
+window cycle 121 or later. Earlier headers are neither noted nor locked to.
+The timer leaves lock only by a re-lock request or a core reset. A core
+reset ends the hold at once, since it clears every event in flight.
+
 Frame checks
 ------------
 
@@ -208,7 +219,9 @@ counter counts it when it arrives, whatever the frame's verdict.
 
 The counts of written objects are kept per link and region while the window
 runs. At the verdict they are committed to the event's slot, or zero is
-committed when the frame is dropped, and the running counts are cleared. The
+committed when the frame is dropped, and the running counts are cleared. They
+are also cleared at every window start, because a window abandoned by a
+re-lock ends without a verdict. The
 committed counts are kept per slot, so the next event's verdicts never change
 the counts of the event being read.
 
@@ -512,8 +525,10 @@ the BIST inputs are tied inactive and the bit masks are tied to all ones.
 
 In a partition bank a write and a read never meet on one address, because
 they always use different slots: event E is written in window cycles 5 to 64
-while event E-1 is read in window cycles 6 to 53 of event E. In a top bank
-they would meet without the output start rule.
+while event E-1 is read in window cycles 6 to 53 of event E. After a re-lock
+the timer's hold (Event timing) keeps a new lock's writes after the last
+closed event's reads, even in the same slot. In a top bank they would meet
+without the output start rule.
 
 The read clock-to-output is 5.3 to 5.5 ns at the slow corner. Read data
 therefore goes straight into a register beside the macro with no logic in

@@ -10,10 +10,10 @@ from dataclasses import dataclass, field, replace
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rds_model import (  # noqa: E402
-    CAUSE_NAMES, COMMAND_APPLY, COUNT, CRC, DEFAULT_BOUNDARIES, FORMAT, IDENTITY, LATE, LINKS,
-    LINKS_PER_PARTITION, LONG, MISSING, N, OUTPUT_LATENCY, PARTITIONS, REFERENCE_RULES, REG_ACTIVE,
+    BANK_ENTRIES, CAUSE_NAMES, COMMAND_APPLY, COMMAND_RELOCK, COUNT, CRC, DEFAULT_BOUNDARIES, FORMAT, IDENTITY,
+    LATE, LINKS, LINKS_PER_PARTITION, LONG, MISSING, N, OUTPUT_LATENCY, PARTITIONS, REFERENCE_RULES, REG_ACTIVE,
     REG_BOUNDARY, REG_COMMAND, REG_ERRORS, REG_LINK_MASK, REG_OVERFLOW, REG_RANKS, REG_STATUS, REGIONS,
-    TOP_NODE, TRUNCATED, WINDOW_CYCLES, Rules, crc16, header_word, object_payload, object_pt, object_word,
+    TOP_NODE, TRUNCATED, WINDOW_CYCLES, Partition, Rules, crc16, header_word, object_payload, object_pt, object_word,
     region_of, simulate, trailer_word,
 )
 
@@ -165,6 +165,7 @@ class Case:
     config_b: list = None
     check: object = None
     check_b: object = None
+    writes: dict = None
 
     @property
     def cycles(self):
@@ -177,7 +178,7 @@ def event_start(index):
 
 def run(case, rules=REFERENCE_RULES, config=None):
     rx = case.stimulus.lanes(case.cycles)
-    return simulate(rx, case.cycles, case.config if config is None else config, case.resets, rules=rules)
+    return simulate(rx, case.cycles, case.config if config is None else config, case.resets, case.writes, rules)
 
 
 def observed(case, model):
@@ -256,6 +257,11 @@ def write_case(case, results, model_b=None):
     resets = ["%08X" % cycle for pair in case.resets for cycle in pair] + ["FFFFFFFF"]
     hex_lines(os.path.join(folder, "control.hex"), "core reset low and high cycles", resets)
     hex_lines(os.path.join(folder, "cycles.hex"), "cycles to run and check", ["%08X" % cycles])
+    if case.writes:
+        lines = ["%08X%s" % (cycle, line) for cycle, entries in sorted(case.writes.items())
+                 for line in register_lines(entries)[:-1]]
+        hex_lines(os.path.join(folder, "writes.hex"), "ring writes during the traffic, {cycle, node, register, data}",
+                  lines + ["F" * 16])
     if model_b is not None:
         hex_lines(os.path.join(folder, "config_b.hex"), "ring writes of boundary set B",
                   register_lines(case.config_b))
@@ -291,7 +297,13 @@ def read_back(case):
     control = read_hex(os.path.join(folder, "control.hex"))
     expect(control[-1] == 0xFFFFFFFF and len(control) % 2 == 1, "control.hex is not in pairs")
     resets = list(zip(control[0:-1:2], control[1:-1:2]))
-    model = simulate(rx, cycles, registers("config.hex"), resets)
+    writes = {}
+    if os.path.exists(os.path.join(folder, "writes.hex")):
+        values = read_hex(os.path.join(folder, "writes.hex"))
+        expect(values[-1] == (1 << 64) - 1, "writes.hex has no end line")
+        for value in values[:-1]:
+            writes.setdefault(value >> 32, []).append((value >> 28 & 0xF, (value >> 16) & 0xFF, value & 0xFFFF))
+    model = simulate(rx, cycles, registers("config.hex"), resets, writes)
     for link in range(2):
         values = read_hex(os.path.join(folder, "tx%d.hex" % link))
         expect(values[-1] == (1 << 96) - 1, "tx%d.hex has no end line" % link)
@@ -852,6 +864,173 @@ def case_core_reset():
                 counters=counters, check=check)
 
 
+# Each round: the event, the window cycle of the re-lock write, the window
+# cycle of the stray note header, the form of the headers around the first
+# cycle that the timer may note, and whether the abandoned window carries
+# objects. A re-lock in window cycle 59 or later lets the event close, so the
+# hold runs to its window cycle 120. One in cycle 58 abandons it, and the
+# hold runs to cycle 120 of the event before, which is cycle 60 of this one.
+RELOCK_ROUNDS = [
+    (474, 74, 92, "far", False),
+    (1478, 74, 90, "run", False),
+    (2511, 74, 93, "far", False),
+    (3062, 74, 91, "run", False),
+    (3067, 74, None, "full", False),
+    (3072, 59, 92, "far", False),
+    (3501, 60, 91, "run", False),
+    (3998, 58, None, "far", False),
+    (4094, 80, 93, "run", True),
+]
+ABANDONED_OBJECTS = 8
+LOCK_OBJECTS = 10
+OBJECT_REGION = 2
+
+
+def first_note(relock):
+    return 2 * WINDOW_CYCLES if relock >= WINDOW_CYCLES - 1 else WINDOW_CYCLES
+
+
+def case_relock_slot():
+    rng = random.Random(1111)
+    stimulus = Stimulus()
+    writes = {}
+    starts = []
+    expected_locks = []
+    lock_objects = {}
+
+    def full_frame(event, link, in_order=False):
+        if in_order:
+            regions = [(link % LINKS_PER_PARTITION + step) % REGIONS for step in range(REGIONS)]
+            objects = [random_object(rng, region) for region in regions for _ in range(BANK_ENTRIES)]
+        else:
+            objects = [random_object(rng, region) for region in range(REGIONS) for _ in range(BANK_ENTRIES)]
+            rng.shuffle(objects)
+        return frame(event, link, objects)
+
+    # note, then lock to the event before the first round
+    start = event_start(0)
+    first = RELOCK_ROUNDS[0][0]
+    stimulus.send(0, start - 14, header_word(first - 2, 0, 0))
+    for link in range(LINKS):
+        words = frame(first - 1, link, random_objects(rng, rng.randint(0, 20)))
+        stimulus.place(rng, link, start + link % 4, words, start + WINDOW_CYCLES - 1)
+    expected_locks.append((start, 0, first - 1))
+    start += WINDOW_CYCLES
+
+    for index, (event, relock, note, form, abandoned) in enumerate(RELOCK_ROUNDS):
+        starts.append(start)
+        anchor = first_note(relock)
+
+        # the event in full from cycle 0, then a re-lock
+        for link in range(LINKS):
+            stimulus.place_at(link, range(start, start + 4 * BANK_ENTRIES + 2), full_frame(event, link))
+        writes[start + relock] = [(TOP_NODE, REG_COMMAND, COMMAND_RELOCK)]
+
+        # Send a frame of the next event on link 0 before the re-lock, so that
+        # the abandoned window leaves written objects and running counts.
+        if abandoned:
+            objects = [random_object(rng, OBJECT_REGION) for _ in range(ABANDONED_OBJECTS)]
+            stimulus.place_at(0, range(start + WINDOW_CYCLES, start + WINDOW_CYCLES + len(objects) + 2),
+                              frame(event + 1, 0, objects))
+
+        # A note of E + 3 and frames of E + 4, in the slot of E. The first
+        # regions of each frame are those that its bank does not read in E's
+        # last two phases, so that a timer that takes E + 4 shows in E's
+        # output frame before any collision in the bank.
+        if note is not None:
+            stimulus.send(0, start + note, header_word(event + 3, 0, 0))
+            for link in range(1, LINKS):
+                words = full_frame(event + 4, link, in_order=True)
+                stimulus.place_at(link, range(start + note + 1, start + note + 51), words)
+
+        # Lock at the earliest cycle. A far note a cycle early stops the lock
+        # if it is taken, and a run of numbers locks a cycle early.
+        if index + 1 < len(RELOCK_ROUNDS):
+            lock = RELOCK_ROUNDS[index + 1][0] - 1
+        else:
+            lock = event + 5 if abandoned else event + 4
+        early = (lock + 2048) % 4096 if form != "run" else lock - 2
+        stimulus.send(0, start + anchor - 1, header_word(early, 0, 0))
+        stimulus.send(0, start + anchor, header_word(lock - 1, 0, 0))
+        if form == "full":
+            for link in range(LINKS):
+                stimulus.place_at(link, range(start + anchor + 1, start + anchor + 51), full_frame(lock, link))
+        elif abandoned:
+            objects = [random_object(rng, OBJECT_REGION) for _ in range(LOCK_OBJECTS)]
+            lock_objects[start + anchor + 1] = objects
+            stimulus.place_at(0, range(start + anchor + 1, start + anchor + len(objects) + 3), frame(lock, 0, objects))
+        else:
+            stimulus.place_at(0, range(start + anchor + 1, start + anchor + 23), frame(lock, 0, random_objects(rng, 20)))
+        expected_locks.append((start + anchor + 1, 0, lock % 4096))
+        start += anchor + 1 + WINDOW_CYCLES
+
+    # one more window after the last lock
+    for link in range(LINKS):
+        words = frame(lock + 1, link, random_objects(rng, rng.randint(20, 52)))
+        stimulus.place(rng, link, start + link % 4, words, start + WINDOW_CYCLES - 1)
+    last_start = start
+
+    def counters(model):
+        return [(TOP_NODE, REG_STATUS)] + error_registers(model)
+
+    closed = sum(1 for _, relock, _, _, _ in RELOCK_ROUNDS if relock >= WINDOW_CYCLES - 1)
+    case = Case("relock_slot", len(RELOCK_ROUNDS) + closed + 2, stimulus, last_start, counters=counters,
+                writes=writes)
+
+    def moved(cycles):
+        return {begin + cycles.get(relock, relock): [(TOP_NODE, REG_COMMAND, COMMAND_RELOCK)]
+                for (_, relock, _, _, _), begin in zip(RELOCK_ROUNDS, starts)}
+
+    def check(model):
+        expect(model.locks == expected_locks, "locks at %s, planned %s" % (model.locks, expected_locks))
+        for (event, relock, _, _, _), begin in zip(RELOCK_ROUNDS, starts):
+            found = [item for item in model.events if item.start == begin]
+            if relock >= WINDOW_CYCLES - 1:
+                expect(len(found) == 1 and found[0].number == event and not found[0].flags,
+                       "event %d is not output whole" % event)
+            else:
+                expect(not found, "event %d is output after a re-lock in cycle %d" % (event, relock))
+            expect(not any(item.start == begin + WINDOW_CYCLES for item in model.events),
+                   "the window after event %d is not abandoned" % event)
+        same = [(event, lock) for (event, _, _, _, _), (_, _, lock) in zip(RELOCK_ROUNDS, expected_locks[1:])
+                if event % 4 == lock % 4]
+        expect(len(same) >= 2, "fewer than two locks to the slot of the event before")
+
+        # the lock after the abandoned objects holds its own objects alone
+        for begin, objects in lock_objects.items():
+            found = [item for item in model.events if item.start == begin]
+            expect(len(found) == 1, "no event at cycle %d" % begin)
+            kept = [payload for payload in found[0].results[0][OBJECT_REGION] if payload]
+            expect(sorted(kept) == sorted(objects), "the event at cycle %d holds %d objects of region %d, sent %d"
+                   % (begin, len(kept), OBJECT_REGION, len(objects)))
+
+        # the same outputs for a re-lock anywhere between the window start and the note
+        results = observed(case, model)
+        latest = min(note for _, relock, note, _, _ in RELOCK_ROUNDS if note is not None and relock > WINDOW_CYCLES) - 1
+        for cycle in range(WINDOW_CYCLES + 1, latest + 1):
+            shifted = moved({relock: cycle for _, relock, _, _, _ in RELOCK_ROUNDS if relock > WINDOW_CYCLES})
+            expect(observed(case, run(replace(case, writes=shifted))) == results,
+                   "a re-lock in window cycle %d gives other outputs" % cycle)
+
+        # other outputs for a re-lock a cycle off in the last cycles of a window
+        for relock, other in ((58, 59), (59, 58), (59, 60)):
+            differs = observed(case, run(replace(case, writes=moved({relock: other})))) != results
+            expect(differs == (other < WINDOW_CYCLES - 1 or relock < WINDOW_CYCLES - 1),
+                   "a re-lock in cycle %d instead of %d gives %s outputs" % (other, relock,
+                                                                            "other" if differs else "the same"))
+
+        # other outputs from a model that keeps running counts over an abandoned window
+        keep = Partition.abandon
+        Partition.abandon = lambda partition: None
+        try:
+            kept_counts = observed(case, run(case))
+        finally:
+            Partition.abandon = keep
+        expect(kept_counts != results, "running counts kept over an abandoned window give the same outputs")
+
+    return replace(case, check=check)
+
+
 RANDOM_FAULTS = ["crc", "count", "long_count", "late", "identity_event", "identity_link", "unused_code",
                  "second_header", "missing", "stray_object", "count_crc"]
 
@@ -898,7 +1077,7 @@ def case_random():
 
 
 CASE_BUILDERS = [case_workload, case_overflow, case_errors, case_links, case_lock, case_identity,
-                 case_boundaries, case_order, case_core_reset, case_random]
+                 case_boundaries, case_order, case_core_reset, case_random, case_relock_slot]
 
 
 def main():

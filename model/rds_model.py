@@ -19,6 +19,7 @@ MAX_OBJECTS = 52
 BANK_ENTRIES = 12
 OUTPUT_LATENCY = 162
 RESET_IGNORE_CYCLES = 2
+FIRST_NOTE_CYCLE = 120
 EVENT_MODULO = 4096
 
 CODE_OBJECT = 0b00
@@ -316,10 +317,12 @@ class RdsModel:
     def clear_core(self):
         self.locked = False
         self.noted = None
+        self.note_from = 0
         self.window_start = None
         self.event = None
         self.mask = 0
         self.apply_pending = False
+        self.relock_due = False
         self.errors = [[0] * 8 for _ in range(LINKS)]
         self.partitions = [Partition() for _ in range(PARTITIONS)]
         self.receivers = [Receiver(link, self.rules) for link in range(LINKS)]
@@ -342,7 +345,7 @@ class RdsModel:
                     self.relock()
                 if data & COMMAND_APPLY:
                     self.apply_pending = True
-                    if not self.locked:
+                    if not self.locked or self.relock_due:
                         self.apply()
                 return STATUS_OK
             if register == REG_LINK_MASK:
@@ -466,6 +469,10 @@ class RdsModel:
                 self.tx[link][self.window_start + OUTPUT_LATENCY + offset] = word
         self.events.append(Event(self.event, self.window_start, flags, causes, arrivals, results))
 
+        # Ignore headers before this event's window cycle 120, so that a new
+        # lock never takes the slot while the event still uses it.
+        self.note_from = self.window_start + FIRST_NOTE_CYCLE
+
     # One core_clk cycle
 
     def step(self, cycle, words, reset_low=False, writes=()):
@@ -481,30 +488,41 @@ class RdsModel:
             self.in_reset = False
             self.ignore_until = cycle + RESET_IGNORE_CYCLES
 
+        # A re-lock takes effect at the end of its cycle, after a window end in
+        # that cycle, so a re-lock in a window's last cycle lets the window close.
+        # It still stops a note, a lock or a window start in its own cycle.
+        self.relock_due = any(node == TOP_NODE and register == REG_COMMAND and data & COMMAND_RELOCK
+                              for node, register, data in writes)
         for node, register, data in writes:
+            if node == TOP_NODE and register == REG_COMMAND:
+                data &= ~COMMAND_RELOCK
             self.write(node, register, data)
 
         # window start
-        if self.locked and cycle - self.window_start == WINDOW_CYCLES:
-            self.close_window()
+        if self.locked and cycle - self.window_start == WINDOW_CYCLES and not self.relock_due:
             self.open_window(cycle, self.event + 1)
 
         # lock
-        if not self.locked:
-            if cycle < self.ignore_until:
-                return
+        if not self.locked and not self.relock_due and cycle >= self.ignore_until and cycle >= self.note_from:
             self.watch(cycle, words)
-            if not self.locked:
-                return
 
         # receivers and mappers
-        window_cycle = cycle - self.window_start
-        for link in range(LINKS):
-            if self.masked(link) or not words[link] >> 34:
-                continue
-            payload = self.receivers[link].take(window_cycle, self.event, words[link] & ((1 << 34) - 1))
-            if payload is not None:
-                self.partitions[link // LINKS_PER_PARTITION].arrive(link % LINKS_PER_PARTITION, payload)
+        if self.locked and cycle - self.window_start < WINDOW_CYCLES:
+            window_cycle = cycle - self.window_start
+            for link in range(LINKS):
+                if self.masked(link) or not words[link] >> 34:
+                    continue
+                payload = self.receivers[link].take(window_cycle, self.event, words[link] & ((1 << 34) - 1))
+                if payload is not None:
+                    self.partitions[link // LINKS_PER_PARTITION].arrive(link % LINKS_PER_PARTITION, payload)
+
+            # window end
+            if window_cycle == WINDOW_CYCLES - 1:
+                self.close_window()
+
+        if self.relock_due:
+            self.relock()
+            self.relock_due = False
 
     def tx_words(self, link, cycles):
         return sorted((when, word) for when, word in self.tx[link].items() if when < cycles)
@@ -516,7 +534,7 @@ def simulate(rx, cycles, config=(), resets=(), writes=None, rules=REFERENCE_RULE
     rx[t] lists the twelve {valid, data} words of cycle t (idle past its end),
     config the ring writes (node, register, data) made before cycle 0, resets
     the (low, high) cycle pairs of core_rst_n and writes a dictionary of ring
-    writes carried out at the start of a cycle.
+    writes by the cycle in which their node claims them, counted at the rx pins.
     """
     model = RdsModel(rules)
     for node, register, data in config:

@@ -12,10 +12,10 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from rds_model import (  # noqa: E402
-    COMMAND_APPLY, COUNT, CRC, FORMAT, IDENTITY, LATE, LONG, MISSING, N, REG_ACTIVE, REG_BOUNDARY,
+    COMMAND_APPLY, COMMAND_RELOCK, COUNT, CRC, FORMAT, IDENTITY, LATE, LONG, MISSING, N, REG_ACTIVE, REG_BOUNDARY,
     REG_COMMAND, REG_ERRORS, REG_LINK_MASK, REG_OVERFLOW, REG_OVERFLOW_CLEAR, STATUS_ADDRESS, STATUS_OK, TOP_NODE,
-    TRUNCATED, RdsModel, arrival_links, crc16, header_word, object_payload, object_word, region_of, simulate,
-    trailer_word,
+    TRUNCATED, RdsModel, arrival_links, crc16, header_word, object_eta, object_payload, object_word, region_of,
+    simulate, trailer_word,
 )
 
 CHECKS = []
@@ -423,6 +423,92 @@ def reset_release(bad):
     kept = (cycles[0], cycles[-1]) if cycles else None
     problems += compare("words kept", kept, (scenario.start(0) + 162, low - 1))
     problems += compare("lock after the reset", len(model.locks), 1)
+    return problems
+
+
+@check
+def relock_slot(bad):
+    scenario = Scenario(event=474, windows=1)
+    event = scenario.event
+    start = scenario.start(0)
+    etas = (-200, -60, 60, 200)
+
+    def objects(link, serial):
+        return [obj(1000 - 12 * region - index - 48 * serial, etas[region], link, region)
+                for region in range(4) for index in range(12)]
+
+    # full frames in the window, the next window silent
+    own = {link: objects(link, 0) for link in range(12)}
+    for link in range(12):
+        scenario.frame(link, 0, own[link], offset=0)
+
+    # a header of E + 3, then frames of E + 4 in the slot of E
+    late = {link: objects(link, 1) for link in range(1, 12)}
+    scenario.send(0, start + 92, header_word(event + 3, 0, 0))
+    for link in range(1, 12):
+        scenario.sequence(link, start + 93, frame_words(event + 4, link, late[link]))
+
+    # headers of window cycles 119 to 121 on link 0
+    lock = event + 8
+    first = [obj(900 - index, etas[index % 4], 0, 5) for index in range(8)]
+    scenario.send(0, start + (120 if bad else 119), header_word(event + 2000, 0, 0))
+    scenario.send(0, start + (119 if bad else 120), header_word(lock - 1, 0, 0))
+    scenario.sequence(0, start + 121, frame_words(lock, 0, first))
+    model = scenario.run(writes={start + 74: [(TOP_NODE, REG_COMMAND, COMMAND_RELOCK)]}, cycles=start + 500)
+    problems = compare("locks", model.locks, [(start, 0, event), (start + 121, 0, lock)])
+    problems += compare("events", [item.number for item in model.events[:3]], [event, lock, lock + 1])
+
+    # E's frames hold E's own objects alone
+    tx0 = output_frame(model, 0, 0)
+    problems += compare("tx0 header", tx0[0], 0x2_1E1DA0C000000000)
+    kept = set()
+    for link in range(2):
+        for word in output_frame(model, 0, link)[1:-1]:
+            kept |= {(word >> (32 * half)) & 0xFFFFFFFF for half in range(2)} if word else {None}
+    wanted = {payload for link in own for payload in own[link]}
+    problems += compare("words of E", (len(kept), kept <= wanted), (4 * 4 * N, True))
+
+    # the first window of the new lock comes out on time
+    words = [model.tx[0].get(cycle) for cycle in range(start + 121 + 162, start + 121 + 162 + 4 * N + 2)]
+    problems += compare("new lock header", words[0], (0b10 << 64) | (0x1E << 56) | (lock << 44) | (N << 36))
+    halves = {(word >> (32 * half)) & 0xFFFFFFFF for word in words[1:-1] if word for half in range(2)}
+    problems += compare("new lock objects on tx0", sorted(halves - {0}),
+                        sorted(payload for payload in first if object_eta(payload) < 0))
+
+    # a core reset clears the hold
+    model = RdsModel()
+    rx = scenario.lanes(start + 500)
+    release = start + 80
+    for cycle in range(start + 500):
+        if cycle == start + 86:
+            rx[cycle][5] = VALID | header_word(700, 5, 0)
+        if cycle == start + 87:
+            rx[cycle][5] = VALID | header_word(701, 5, 0)
+        model.step(cycle, rx[cycle], start + 70 <= cycle < release)
+    problems += compare("lock after a core reset", model.locks[-1], (start + 87, 5, 701))
+    return problems
+
+
+@check
+def relock_last_cycle(bad):
+    problems = []
+    for cycle in (58, 59, 60, 61):
+        scenario = Scenario(windows=3)
+        start = scenario.start(1)
+        for window in range(3):
+            scenario.frame(4, window, [obj(300 + window, 10 * window)])
+
+        # re-lock in window cycle 58 to 61 of window 1, a cycle early if bad
+        written = start + cycle - (1 if bad else 0)
+        model = scenario.run(writes={written: [(TOP_NODE, REG_COMMAND, COMMAND_RELOCK)]})
+        closed = [0, 1] if cycle >= 59 else [0]
+        anchor = scenario.start(closed[-1])
+        problems += compare("re-lock in cycle %d: windows closed" % cycle,
+                            [item.start for item in model.events], [scenario.start(window) for window in closed])
+        problems += compare("re-lock in cycle %d: first note" % cycle, model.note_from, anchor + 120)
+        problems += compare("re-lock in cycle %d: window 1 header" % cycle, output_frame(model, 1, 0)[0] is not None,
+                            cycle >= 59)
+        problems += compare("re-lock in cycle %d: locked" % cycle, model.locked, False)
     return problems
 
 

@@ -48,6 +48,7 @@ module rds_event_timer
 
   localparam logic [5:0] LAST_CYCLE = 6'(EVENT_CYCLES - 1);
   localparam logic [5:0] LATE_CYCLE = 6'd4;
+  localparam logic [5:0] DRAIN_CYCLES = 6'd60;
 
   logic [LINKS-1:0]       sighting_valid;
   logic [LINKS-1:0][11:0] sighting_event;
@@ -71,6 +72,7 @@ module rds_event_timer
   logic [11:0] lowest_next;
   logic        lowest_match;
   logic        note_now;
+  logic [5:0]  drain;
   logic        lock_now;
   logic        window_end;
   logic        window_open;
@@ -133,8 +135,26 @@ module rds_event_timer
     end
   end
 
+  // A closed event still reads its slot's bank words and committed counts up
+  // to its window cycle 113, its record until 161 and the top banks' words of
+  // its slot until 207, and a new lock's window may take the same slot. After
+  // each window end the timer therefore notes no header for 60 cycles: the
+  // header of a closed event's window cycle 120 is the first that it may note,
+  // so a new lock's first window starts at that event's window cycle 121 or
+  // later, when every later use of the slot comes after the event's last use.
+  // The timer locks only once armed, and is armed only by a note.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drain <= 6'd0;
+    end else if (window_end) begin
+      drain <= DRAIN_CYCLES;
+    end else if (drain != 6'd0) begin
+      drain <= drain - 6'd1;
+    end
+  end
+
   // note the first header, lock to the next event
-  assign note_now = mode == TIMER_EMPTY && |sighting_valid && !relock_delayed;
+  assign note_now = mode == TIMER_EMPTY && |sighting_valid && !relock_delayed && drain == 6'd0;
   assign lock_now = mode == TIMER_ARMED && lowest_match && !relock_delayed;
   assign window_end = mode == TIMER_LOCKED && cycle == LAST_CYCLE;
   assign window_open = lock_now || (mode == TIMER_LOCKED && cycle == 6'd0 && !relock_delayed);

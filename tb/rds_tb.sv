@@ -32,6 +32,12 @@ module rds_tb;
   localparam int BURST_READ = 1;
   localparam int BURST_WRITE = 2;
 
+  // The top node claims a request in the core cycle that ends at the fifth
+  // core_clk edge after the ring_clk edge that follows the one that samples
+  // word 2. A write of a case is timed from this many pin cycles ahead.
+  localparam int CLAIM_EDGES = 5;
+  localparam int WRITE_LEAD = 60;
+
   // case file markers
   localparam logic [31:0] END_LINE = 32'hFFFF_FFFF;
   localparam logic [95:0] END_WORD = {96{1'b1}};
@@ -160,16 +166,22 @@ module rds_tb;
   logic [31:0] counter_lines [MAX_LINES];
   logic [31:0] control_lines [MAX_LINES];
   logic [31:0] cycles_line [1];
+  logic [63:0] traffic_writes [MAX_LINES];
   int case_cycles = 0;
   int config_count = 0;
   int config_b_count = 0;
   int counter_count = 0;
   int control_count = 0;
+  int traffic_write_count = 0;
   int tx_count [2] = '{0, 0};
   bit two_sets = 1'b0;
+  string case_root = "";
+  real deadline = 0.0;
 
   // core domain state
   int core_cycle = 0;
+  real core_edge_time = 0.0;
+  real core_edge_period = 0.0;
   bit core_judged = 1'b0;
   bit case_request = 1'b0;
   bit case_started = 1'b0;
@@ -201,6 +213,7 @@ module rds_tb;
 
   // ring domain state
   int ring_cycle = 0;
+  real ring_hold = 0.0;
   bit ring_judged = 1'b0;
   ring_item_t ring_queue [$];
   int packet_count = 0;
@@ -209,6 +222,7 @@ module rds_tb;
   int packet_kind [MAX_PACKETS];
   int packet_sent [MAX_PACKETS];
   int packet_sent_core [MAX_PACKETS];
+  real packet_sent_time [MAX_PACKETS];
   bit packet_exact [MAX_PACKETS];
   bit packet_whole [MAX_PACKETS];
   bit answer_seen [MAX_PACKETS];
@@ -334,7 +348,31 @@ module rds_tb;
     return 0;
   endfunction
 
+  // ring writes during the traffic
+  task automatic load_writes();
+    for (int index = 0; index < MAX_LINES; index++)
+      traffic_writes[index] = '0;
+    need_file("writes.hex");
+    $readmemh({case_folder, "/writes.hex"}, traffic_writes);
+    traffic_write_count = -1;
+    for (int index = 0; index < MAX_LINES && traffic_write_count < 0; index++)
+      if (traffic_writes[index] === {64{1'b1}})
+        traffic_write_count = index;
+    if (traffic_write_count < 0) begin
+      fail($sformatf("%s/writes.hex has no end line", case_folder));
+      traffic_write_count = 0;
+    end
+    for (int index = 0; index < traffic_write_count; index++)
+      if (int'(traffic_writes[index][63:32]) < WRITE_LEAD || int'(traffic_writes[index][63:32]) >= case_cycles ||
+          (index > 0 && traffic_writes[index][63:32] < traffic_writes[index - 1][63:32] + WRITE_LEAD))
+        fail($sformatf("%s/writes.hex line %0d: cycle %0d is out of order or out of reach", case_folder, index,
+                       traffic_writes[index][63:32]));
+  endtask
+
   task automatic load_case();
+    int errors_before;
+    errors_before = errors;
+    traffic_write_count = 0;
     for (int index = 0; index < MAX_CYCLES; index++)
       rx_lines[index] = '0;
     for (int index = 0; index < MAX_WORDS; index++) begin
@@ -388,6 +426,8 @@ module rds_tb;
     if (control_count % 2 != 0)
       fail($sformatf("%s/control.hex holds %0d lines, not pairs", case_folder, control_count));
     control_count = control_count / 2;
+    if (case_name == "relock_slot")
+      load_writes();
     tx_count[0] = count_words(0, 1'b0, "tx0.hex");
     tx_count[1] = count_words(1, 1'b0, "tx1.hex");
     if (two_sets) begin
@@ -399,10 +439,12 @@ module rds_tb;
           if (tx_line(link, 1'b0, index)[95:66] != tx_line(link, 1'b1, index)[95:66])
             fail($sformatf("the two boundary sets place tx%0d word %0d in different cycles", link, index));
     end
-    if (errors != 0)
+    if (errors != errors_before)
       finish_run();
     $display("case %s loaded: %0d cycles, %0d and %0d output words, %0d configuration writes, %0d counters, %0d core resets",
              case_name, case_cycles, tx_count[0], tx_count[1], config_count, counter_count, control_count);
+    if (traffic_write_count != 0)
+      $display("case %s: %0d ring writes during the traffic", case_name, traffic_write_count);
   endtask
 
   // links and resets of the case
@@ -447,6 +489,9 @@ module rds_tb;
 
   always @(posedge core_clk) begin
     core_cycle = core_cycle + 1;
+    if (core_cycle > 1)
+      core_edge_period = $realtime - core_edge_time;
+    core_edge_time = $realtime;
     #(core_drive);
     if (case_request && !case_started) begin
       case_started = 1'b1;
@@ -734,6 +779,7 @@ module rds_tb;
   function automatic void packet_starts(input int tag);
     packet_sent[tag] = ring_cycle;
     packet_sent_core[tag] = core_cycle;
+    packet_sent_time[tag] = $realtime;
     packet_exact[tag] = !lag_possible;
     if (packet_kind[tag] == PACKET_IN_ORDER)
       in_order.push_back(tag);
@@ -2165,7 +2211,121 @@ module rds_tb;
     $display("cycle %0d: boundary set B written and applied", bench_cycle);
   endtask
 
+  // re-lock run
+
+  // time of the core_clk edge that ends a bench cycle
+  function automatic real cycle_end(input int cycle);
+    return core_edge_time + real'(cycle0 + cycle + 1 - core_cycle) * core_edge_period;
+  endfunction
+
+  // bench cycle in which the top node claims a request whose word 0 is
+  // driven from the ring_clk edge at edge_time
+  function automatic int claim_cycle(input real edge_time);
+    real follow;
+    int last_edge;
+    follow = edge_time + 4.0 * 2.0 * RING_HALF;
+    last_edge = core_cycle + int'($floor((follow - core_edge_time) / core_edge_period)) + CLAIM_EDGES;
+    return last_edge - 1 - cycle0;
+  endfunction
+
+  // Send each write so that the top node claims it in the cycle that the
+  // case gives. The ring_clk low phase before the request is stretched to
+  // put the edge after word 2's sample half a core cycle before the fifth
+  // edge ahead of the claim's end, since a ring edge falls only every
+  // 6.7 core cycles and a closer core edge may be missed by the
+  // synchroniser.
+  task automatic relock_scenario();
+    int tag;
+    int target;
+    int claimed;
+    int idle;
+    real ring_edge;
+    real aim;
+    real delay;
+    logic [3:0] node;
+    logic [7:0] register;
+    logic [15:0] data;
+    logic [3:0] status;
+    logic [15:0] value;
+    for (int index = 0; index < traffic_write_count; index++) begin
+      target = int'(traffic_writes[index][63:32]);
+      node = traffic_writes[index][31:28];
+      register = traffic_writes[index][23:16];
+      data = traffic_writes[index][15:0];
+      if (bench_cycle > target - WRITE_LEAD)
+        fail($sformatf("bench: the write for cycle %0d is due in cycle %0d, which passed", target, target - WRITE_LEAD));
+      wait_cycle(target - WRITE_LEAD);
+      if (case_done)
+        return;
+
+      // stretch the ring clock and queue the request
+      if (ring_queue.size() != 0 || outstanding >= 0)
+        fail($sformatf("bench: the ring is busy when the write for cycle %0d is due", target));
+      @(posedge ring_clk);
+      ring_edge = $realtime;
+      #(RING_DRIVE + 1.0);
+      aim = cycle_end(target) - (real'(CLAIM_EDGES) - 0.5) * core_edge_period - 4.0 * 2.0 * RING_HALF;
+      delay = aim - ring_edge - 2.0 * RING_HALF;
+      if (delay < 0.0) begin
+        fail($sformatf("bench: the write for cycle %0d cannot be timed, %.3f ns late", target, -delay));
+        delay = 0.0;
+      end
+      idle = int'($floor(delay / (2.0 * RING_HALF)));
+      ring_hold = delay - real'(idle) * 2.0 * RING_HALF;
+      ring_idle_items(idle);
+      ring_request(1'b1, node, register, data, PACKET_ANSWER, tag);
+      ring_answer(tag, status, value);
+
+      // check the claim cycle from the edge that sent word 0
+      claimed = claim_cycle(packet_sent_time[tag] - RING_DRIVE);
+      if (claimed != target)
+        fail($sformatf("bench: the write for cycle %0d is claimed in cycle %0d", target, claimed));
+      if (status != STATUS_OK)
+        fail($sformatf("write of %04h to node %0d register %02h for cycle %0d answered with status %0d", data, node, register,
+                       target, status));
+      $display("cycle %0d: write of %04h to node %0d register %02h sent in cycle %0d, claimed in cycle %0d, answered in cycle %0d",
+               bench_cycle, data, node, register, packet_sent_core[tag] - cycle0, claimed, answer_core[tag] - cycle0);
+    end
+  endtask
+
   // after the traffic
+
+  task automatic check_outputs_done();
+    for (int link = 0; link < 2; link++)
+      if (tx_index[link] != tx_count[link])
+        fail($sformatf("case %s: %0d of %0d tx%0d words checked", case_name, tx_index[link], tx_count[link], link));
+    $display("case %s: %0d and %0d output words checked", case_name, tx_index[0], tx_index[1]);
+  endtask
+
+  // Hold the core in reset while the next case is loaded, so that it starts
+  // from a clean core. The bench state of the traffic starts afresh.
+  task automatic next_case(input string name);
+    @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b0;
+    $display("core reset asserted before case %s", name);
+    repeat (8)
+      @(posedge core_clk);
+    case_request = 1'b0;
+    case_started = 1'b0;
+    case_done = 1'b0;
+    bench_cycle = -1;
+    control_asserted = 0;
+    control_released = 0;
+    tx_index = '{0, 0};
+    rx_first_header.delete();
+    rx_last_header = -1000;
+    rx_window_start = -1;
+    case_name = name;
+    case_folder = {case_root, "/", name};
+    load_case();
+    set_deadline();
+    @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b1;
+    ring_drain(6);
+    $display("core reset released");
+  endtask
 
   task automatic check_counters();
     logic [3:0] node;
@@ -2257,19 +2417,27 @@ module rds_tb;
 
   // watchdog
 
-  initial begin : watchdog
+  task automatic set_deadline();
     real limit;
-    wait (case_cycles > 0);
-    limit = (real'(case_cycles) + 6000.0 + 160.0 * real'(config_count + config_b_count + counter_count + 2 * control_count)) * core_period;
+    limit = (real'(case_cycles) + 6000.0 + 160.0 * real'(config_count + config_b_count + counter_count + 2 * control_count +
+                                                       traffic_write_count)) * core_period;
     if (test_name == "ring" || test_name == "ring_reset")
       limit = limit + 40000.0;
     if (test_name == "core_reset")
       limit = limit + 20000.0 + 160.0 * real'(3 * COUNTERS) * core_period;
     if (test_name == "overflow_clear")
       limit = limit + 300000.0;
-    #(limit);
-    fail($sformatf("watchdog: the run did not end within %.0f ns", limit));
-    finish_run();
+    deadline = $realtime + limit;
+  endtask
+
+  initial begin : watchdog
+    forever begin
+      #(1000.0);
+      if (deadline > 0.0 && $realtime > deadline) begin
+        fail($sformatf("watchdog: case %s did not end by %.0f ns", case_name, deadline));
+        finish_run();
+      end
+    end
   end
 
   // clocks
@@ -2277,6 +2445,7 @@ module rds_tb;
   task automatic start_clocks();
     real high;
     real low;
+    real hold;
     high = real'(int'(core_period * 500.0)) / 1000.0;
     low = core_period - high;
     core_drive = core_period / 5.0;
@@ -2294,6 +2463,13 @@ module rds_tb;
           #(RING_HALF);
           ring_clk = 1'b0;
           #(RING_HALF);
+
+          // stretch the low phase once when asked
+          if (ring_hold > 0.0) begin
+            hold = ring_hold;
+            ring_hold = 0.0;
+            #(hold);
+          end
         end
       end
     join_none
@@ -2302,57 +2478,74 @@ module rds_tb;
   // main sequence
 
   initial begin : main
+    string cases [$];
     if (!$value$plusargs("period_ns=%f", core_period))
       core_period = 7.485;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
-    if (!$value$plusargs("case_dir=%s", case_folder))
-      case_folder = "tests/cases";
+    if (!$value$plusargs("case_dir=%s", case_root))
+      case_root = "tests/cases";
     case (test_name)
-      "workload", "overflow", "errors", "links", "lock", "identity", "boundaries", "order", "core_reset", "random":
-        case_name = test_name;
+      "workload", "overflow", "errors", "links", "identity", "boundaries", "order", "core_reset", "random", "relock_slot":
+        cases = '{test_name};
+      "lock":
+        cases = '{"lock", "relock_slot"};
       "ring", "ring_reset":
-        case_name = "workload";
+        cases = '{"workload"};
       "overflow_clear":
-        case_name = "overflow";
+        cases = '{"overflow"};
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
       end
     endcase
-    case_folder = {case_folder, "/", case_name};
+    case_name = cases[0];
+    case_folder = {case_root, "/", case_name};
     two_sets = test_name == "boundaries";
     $display("test %s, core clock %.3f ns, ring clock %.1f ns", test_name, core_period, 2.0 * RING_HALF);
     start_clocks();
     load_case();
+    set_deadline();
     if (test_name == "ring")
       mark_overflows();
     if (test_name == "overflow_clear")
       plan_clears();
 
-    // reset, check what needs an idle core, configure
+    // reset, check what needs an idle core
     reset_both();
     if (test_name == "core_reset")
       core_reset_preamble();
     if (test_name == "ring")
       ring_preamble();
-    write_lines(config_lines, config_count, "configuration");
-    $display("configuration done");
 
-    // run the traffic and its ring activity
-    case_request = 1'b1;
-    wait (case_started);
-    case (test_name)
-      "ring": ring_scenario();
-      "ring_reset": ring_reset_scenario();
-      "boundaries": boundaries_scenario();
-      "overflow_clear": clear_during_case();
-      default: probe_case_resets();
-    endcase
-    wait (case_done);
+    foreach (cases[index]) begin
+      if (index > 0)
+        next_case(cases[index]);
 
-    // check the counters and report
-    check_counters();
+      // configure, run the traffic and its ring activity
+      write_lines(config_lines, config_count, "configuration");
+      $display("configuration done");
+      case_request = 1'b1;
+      wait (case_started);
+      case (test_name)
+        "ring": ring_scenario();
+        "ring_reset": ring_reset_scenario();
+        "boundaries": boundaries_scenario();
+        "overflow_clear": clear_during_case();
+        default:
+          if (case_name == "relock_slot")
+            relock_scenario();
+          else
+            probe_case_resets();
+      endcase
+      wait (case_done);
+
+      // check the counters
+      check_outputs_done();
+      check_counters();
+    end
+
+    // report
     if (test_name == "overflow_clear")
       clear_checks();
     if (two_sets)
