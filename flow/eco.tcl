@@ -113,6 +113,50 @@ dict for {name iterms} $far {
 }
 puts "eco: $index clock nets buffered for slew"
 
+# Buffer the bank input pins whose slew at the slow corner is over 0.5 ns.
+# The banks allow 0.595 ns there and 0.38 ns at the fast corner, where a cell
+# input allows 1.5 ns, and the router can take a data net round its bank to
+# the pins on the far edge: in run P16 a 0.8 mm net read 0.607 ns once
+# extracted, which the global route's estimate had passed. A buffer just
+# outside the bank's edge beside the pin leaves the long wire on a cell input.
+set eco_bank_slew 0.5
+set master [[ord::get_db] findMaster sg13g2_buf_4]
+set index 0
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $bank_master"] -filter "direction == input"] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= $eco_bank_slew} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found x y
+  set box [[$iterm getInst] getBBox]
+  set edges [dict create south [expr {$y - [$box yMin]}] north [expr {[$box yMax] - $y}] \
+    west [expr {$x - [$box xMin]}] east [expr {[$box xMax] - $x}]]
+  set side [lindex [lsort -stride 2 -index 1 -integer $edges] 0]
+  set gap 3000
+  switch $side {
+    south {set y [expr {[$box yMin] - $gap}]}
+    north {set y [expr {[$box yMax] + $gap}]}
+    west {set x [expr {[$box xMin] - $gap}]}
+    east {set x [expr {[$box xMax] + $gap}]}
+  }
+  set buffer [odb::dbInst_create $block $master bankbuf_eco_$index]
+  set output [odb::dbNet_create $block bank_eco_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $iterm disconnect
+  $iterm connect $output
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "eco: bank pin [get_full_name $pin] buffered, slew [format %.3f $slew] ns"
+  incr index
+}
+puts "eco: $index bank pins buffered for slew"
+
 # repairs
 repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
 unset_dont_use $kit_hold
