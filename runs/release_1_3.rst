@@ -252,3 +252,155 @@ covers the extra rules; both found no marker. The two runs' checked copies
 of the GDS have the same size and differ in 318 bytes from byte 18 on, where
 a GDS file keeps its dates; they were not compared further. The partition's
 ``--release`` DRC also left the extra rules out.
+
+The patch as built
+------------------
+
+This is the description of the change that the specification carried for
+release 1.3. Release 1.4 builds the aliases from the RTL, and the patch runs
+at commit 2ed0fae only.
+
+Release 1.3 gives each partition node's twelve overflow counters a second
+address, OVERFLOW_CLR_j_r at 0x30 + 4j + r, at which a read returns the count
+and clears the counter in the same cycle (see the interface specification,
+Registers). It is built on the 1.2 base of the partition in the metal and via
+layers alone. The 1.2 RTL, flow and base stay as they are: ``make rds_part
+rds_top`` still rebuilds the 1.2 base, and the change is a set of patches in
+``eco/`` that ``make`` applies to copies of the RTL, the testbench and the
+model (``make eco-sources``, in ``build/eco/src``).
+
+Function
+^^^^^^^^
+
+The RTL patch adds the aliases to the node's decode. A counter is loaded when
+the node claims a write to 0x10 + c or 0x30 + c, which loads the write data,
+or a read of 0x30 + c, which loads zero. As for a write, the load wins over an
+increment in the same cycle, and the counter's clock gate opens for it. A
+write to an alias therefore loads the value, which the spares build without
+any extra gate, and the interface specification states it.
+
+The base netlist gives this change four places to act on:
+
+- The counters' decode compares address bits 7 to 5 with zero in one gate
+  (``_14933_``) whose inverted output, ORed with bit 4, selects the counter
+  group. Feeding the group's gate (``_14935_``) with bits 7 and 6 alone makes
+  every counter select, the claim and the read multiplexer answer at
+  0x30 + c too, while the boundary group keeps the full compare.
+- Eleven counters' write strobes share one claim-and-write net (``_01884_``),
+  built from the write bit inverted (``_01828_``). Feeding that gate with not
+  (write or bit 5) makes the strobe claim and (write or bit 5), so a claimed
+  alias read loads the counter. Each counter's strobe also opens its clock
+  gate.
+- Synthesis also built a second claim term that holds bits 7 to 5 at zero
+  (``_02024_``), for the chain's read select (``_15140_``), counter 5's strobe
+  (``_15897_``) and the boundary writes. The read select now takes the full
+  claim, inverted from the base's, and counter 5's strobe takes the shared
+  strobe net, so an alias read is answered and counter 5 is cleared too. The
+  boundary writes keep the old term.
+- Each data bit reaches the counters' D gates inverted, from one inverter per
+  bit (``_15092_`` for bit 0 and so on) that also drives the chain's output
+  multiplexer. A spare gate now drives the counters' side with not (data and
+  write), so a read loads zero, and the inverter keeps only the chain's side,
+  so an access that passes the node keeps its data.
+
+Spares
+^^^^^^
+
+The patch (``eco/rds_part.eco``) names each pin that it moves, with the net
+that the pin leaves and the net that it joins. It moves 112 pins and changes
+77 nets, of which 26 are new, and adds, removes, moves or resizes no cell.
+It takes 26 spares of three islands. Islands 0 and 3 stand in the node's
+counter block, island 1 south of it beside the chain's write register.
+
+.. list-table:: Spares used
+   :header-rows: 1
+
+   * - Island
+     - Cells
+     - Use
+   * - 1
+     - ``mux2``
+     - bit 6 or bit 7 for the counter group's decode
+   * - 1
+     - ``nor2``, ``buf_2``
+     - not (write or bit 5) for the strobe, and a copy of the write bit
+   * - 1
+     - 2 ``nand2``
+     - load data, bits 7 and 13
+   * - 0
+     - ``xor2``
+     - the claim for the read select, inverted from the base's
+   * - 0
+     - 2 ``nand2``, ``a21oi``, ``o21ai``, ``mux2``
+     - load data, bits 2, 11, 9, 12 and 15
+   * - 0
+     - 2 ``nor2`` and 2 ``inv_2``
+     - load data, bits 10 and 14, from the inverted data and write bits
+   * - 0
+     - ``buf_2``
+     - a copy of the write bit
+   * - 3
+     - 2 ``nand2``, ``a21oi``, ``o21ai``, ``mux2``
+     - load data, bits 0, 1, 6, 3 and 4
+   * - 3
+     - 2 ``nor2`` and 2 ``inv_2``, ``buf_2``
+     - load data, bits 5 and 8, and a copy of the write bit
+
+Every gate that can form not (a and b) in one cell is used in islands 0 and
+3, and each island's two ``nor2`` gates make two more bits with its
+inverters. Sixteen data bits need more than two islands give, so two bits and
+the decode and strobe gates are taken from island 1. Each data gate stands
+within 500 um of its data register but bit 13's, whose ``nand2`` in island 1
+stands 507 um from it and 506 um from the farthest cell that it drives. The
+decode and strobe gates read address registers about 200 um away, and their
+outputs run about 400 um north to the counter block. The nets that they
+join are rerouted whole, so the address bits 5 to 7 and the buffered write
+bit, which already ran to the chain's output registers at the east edge,
+are routed again along their full length (about 1,500 um).
+
+A ``a21oi`` keeps ``B1`` low and an ``o21ai`` keeps ``A2`` low. Each
+``o21ai`` moves ``A2`` to its island's first tie-off, and island 0's spare
+flop moves its scan enable to the third, which would otherwise lose their
+last loads, so no tie-off is left without a load and no gate of the base is
+left unused. The inverters of bits 10 and 14 drove only the counters' side,
+and now feed their bits' ``nor2``. Constant 1 inputs come from tie-high
+cells of the base within 70 um of each island, and the islands' own
+``tiehi`` cells stay free: sign-off's count of added cells reads a cell
+with no connection in the base as absent, and counted the three used in a
+development run as added.
+
+After the patch islands 0 and 3 have no gate left that forms a NAND, island 1
+keeps one ``nor2``, its ``a21oi``, ``o21ai``, inverters and ``xor2``, and the
+islands 2 and 4 to 7 keep their whole mix. The spare report then finds the
+partition's west edge 830 to 940 um from the nearest free ``nand2``,
+``nor2``, ``a21oi``, ``o21ai``, ``mux2``, ``inv_2``, ``buf_2`` and ``xor2``
+(596 um), beyond the 500 um of a new base, so the next change in the west of
+the partition has longer wires or needs new cells.
+
+Layers
+^^^^^^
+
+The stage ``flow/metal_eco.tcl`` reads the 1.2 base after its digest is
+checked, moves the pins, routes only the changed nets with every other net
+held as in the routed repair, and leaves the fill in place. A held net with a
+shape over a patched cell is left to the router so that it can clear a pin;
+of about 900 such nets the router takes up only those that it must move, 4
+in the development run. The layers change as follows:
+
+.. list-table:: Layers of the change
+   :header-rows: 1
+
+   * - Layers
+     - Reason
+   * - Metal1, Via1
+     - the Via1 cuts that reach the spares' and the base cells' Metal1 pins, with their Metal1 enclosures
+   * - Metal2, Via2, Metal3
+     - local wiring of the changed nets, the kit's lower routing layers
+   * - Via3, Metal4, Via4, Metal5
+     - the longer changed nets: the decode and strobe nets from island 1, the address and write bits, the data bits between the west-edge registers and islands 1 and 3
+
+No Metal1 wire and no layer below Metal1 changes, nor TopVia1 and the
+layers above it. The frozen check of the ECO's sign-off names the layers
+that must stay exactly as in the base, so it lists TopVia1, TopMetal1,
+TopVia2 and TopMetal2, and its base layers item holds the cells, their
+places and the fill.
