@@ -366,11 +366,13 @@ if {[dict size $changed] || [check_antennas]} {
 }
 
 # Repair antennas the new wires left. The diodes are legalised with every
-# other cell locked, since a held net cannot follow a moved pin.
-for {set round 1} {$round <= 3} {incr round} {
+# other cell locked, since a held net cannot follow a moved pin. The held
+# nets are special wiring here, which the check does not see.
+set antenna_rounds 5
+for {set round 1} {1} {incr round} {
   set violations [check_antennas -report_file $out/7_eco_antenna.rpt]
   puts "eco: round $round, $violations antenna violations"
-  if {!$violations} {
+  if {!$violations || $round > $antenna_rounds} {
     break
   }
   set locked {}

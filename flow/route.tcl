@@ -7,15 +7,95 @@ load_stage 6_groute {slow fast}
 puts "route: detailed routing"
 detailed_route -output_drc $out/7_route_drc.rpt -verbose 1
 
+# Input gate area of every kit cell pin, from the cell LEF
+set gate_areas [dict create]
+foreach lef $kit_lef {
+  set stream [open $lef]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^MACRO (\S+)} $line -> macro]} {
+      set pin ""
+    } elseif {[regexp {^\s+PIN (\S+)} $line -> pin]} {
+    } elseif {[regexp {^\s+ANTENNAGATEAREA ([0-9.]+)} $line -> area] && $pin ne ""} {
+      dict set gate_areas $macro/$pin $area
+    }
+  }
+  close $stream
+}
+
+# A diode that the router joins through a higher layer counts for nothing on
+# the layers below it. In run T18 a fanout buffer on the west edge kept a
+# Metal2 cumulative ratio of 253 against 200 through three rounds, with a
+# diode beside it joined on Metal3. Give each gate still over its limit the
+# smallest cell of its kind whose input gate divides the same metal to within
+# the repair's 30% margin.
+proc upsize_antenna_gates {report} {
+  set block [ord::get_db_block]
+  set needs [dict create]
+  set pin {}
+  set ratio 0
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s+Pin:\s+(\S+)/(\S+)} $line -> inst term]} {
+      set pin [list [string map {\\ {}} $inst] $term]
+    } elseif {[regexp {area ratio:\s+([0-9.]+)} $line -> ratio]} {
+    } elseif {[regexp {Required ratio:\s+([0-9.]+).*VIOLATED} $line -> limit] && [llength $pin] && $limit > 0} {
+      set factor [expr {$ratio / $limit * 1.3}]
+      if {![dict exists $needs $pin] || [dict get $needs $pin] < $factor} {
+        dict set needs $pin $factor
+      }
+    }
+  }
+  close $stream
+  set count 0
+  dict for {pin factor} $needs {
+    lassign $pin name term
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)[0-9]+$} $master -> kind] || ![dict exists $::gate_areas $master/$term]} {
+      puts "route: no larger cell for $name ($master)"
+      continue
+    }
+    set need [expr {[dict get $::gate_areas $master/$term] * $factor}]
+    set best ""
+    foreach candidate $::kit_approved {
+      if {[string first $kind $candidate] != 0 || ![regexp {_[0-9]+$} $candidate] \
+          || ![dict exists $::gate_areas $candidate/$term]} {
+        continue
+      }
+      set area [dict get $::gate_areas $candidate/$term]
+      if {$area >= $need && ($best eq "" || $area < [dict get $::gate_areas $best/$term])} {
+        set best $candidate
+      }
+    }
+    if {$best eq "" || ![$inst swapMaster [[ord::get_db] findMaster $best]]} {
+      puts "route: no larger cell for $name ($master)"
+      continue
+    }
+    puts "route: $name from $master to $best for its antenna ratio"
+    incr count
+  }
+  return $count
+}
+
 # Repair antennas that the detailed wires left, with the fill taken out so
-# that the diodes find room, and route again.
-for {set round 1} {$round <= 3} {incr round} {
+# that the diodes find room, and route again. From the third round the gates
+# still over their limit are also upsized. Each round's routing is checked
+# before the loop ends: in run T18 three rounds took 22 violations to 1, and
+# the last one's result went unchecked into the routed repair.
+set antenna_rounds 5
+for {set round 1} {1} {incr round} {
   set violations [check_antennas -report_file $out/7_route_antenna.rpt]
   puts "route: round $round, $violations antenna violations"
-  if {!$violations} {
+  if {!$violations || $round > $antenna_rounds} {
     break
   }
   remove_fillers
+  if {$round >= 3} {
+    upsize_antenna_gates $out/7_route_antenna.rpt
+  }
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
   detailed_placement
   filler_placement $fill_cells
