@@ -46,7 +46,7 @@ proc upsize_antenna_gates {report} {
     }
   }
   close $stream
-  set count 0
+  set upsized {}
   dict for {pin factor} $needs {
     lassign $pin name term
     set inst [$block findInst $name]
@@ -75,9 +75,9 @@ proc upsize_antenna_gates {report} {
       continue
     }
     puts "route: $name from $master to $best for its antenna ratio"
-    incr count
+    lappend upsized $inst
   }
-  return $count
+  return $upsized
 }
 
 # Repair antennas that the detailed wires left, with the fill taken out so
@@ -86,6 +86,7 @@ proc upsize_antenna_gates {report} {
 # before the loop ends: in run T18 three rounds took 22 violations to 1, and
 # the last one's result went unchecked into the routed repair.
 set antenna_rounds 5
+set block [ord::get_db_block]
 for {set round 1} {1} {incr round} {
   set violations [check_antennas -report_file $out/7_route_antenna.rpt]
   puts "route: round $round, $violations antenna violations"
@@ -93,8 +94,37 @@ for {set round 1} {1} {incr round} {
     break
   }
   remove_fillers
+
+  # Legalise the upsized cells with every other cell locked, and route their
+  # nets again from new global routes. Left to the legaliser, the larger
+  # cells pushed their neighbours aside, and the router left the moved pins
+  # open (7 nets in the first release run of T19).
   if {$round >= 3} {
-    upsize_antenna_gates $out/7_route_antenna.rpt
+    foreach {layer adjustment} $route_adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    global_route -start_incremental
+    set upsized [upsize_antenna_gates $out/7_route_antenna.rpt]
+    set locked {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $upsized} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    foreach inst $upsized {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    global_route -end_incremental
   }
   repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
   detailed_placement
