@@ -81,53 +81,70 @@ proc upsize_antenna_gates {report} {
 }
 
 # Repair antennas that the detailed wires left, with the fill taken out so
-# that the diodes find room, and route again. From the third round the gates
-# still over their limit are also upsized. Each round's routing is checked
-# before the loop ends: in run T18 three rounds took 22 violations to 1, and
-# the last one's result went unchecked into the routed repair.
-set antenna_rounds 5
+# that the diodes find room, and route again, checking each round's routing.
+# Gates that the diodes leave over their limit are upsized, and then every
+# net is routed again from its guides. An upsized cell routed in place left
+# its nets and its neighbours' open at the moved pins (7 nets in the first
+# release run of T19), and clearing the stale access points in place opened
+# the clock trunks.
 set block [ord::get_db_block]
-for {set round 1} {1} {incr round} {
-  set violations [check_antennas -report_file $out/7_route_antenna.rpt]
-  puts "route: round $round, $violations antenna violations"
-  if {!$violations || $round > $antenna_rounds} {
+for {set pass 1} {1} {incr pass} {
+  for {set round 1} {1} {incr round} {
+    set violations [check_antennas -report_file $out/7_route_antenna.rpt]
+    puts "route: pass $pass, round $round, $violations antenna violations"
+    if {!$violations || $round > 3} {
+      break
+    }
+    remove_fillers
+    repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+    detailed_placement
+    filler_placement $fill_cells
+    check_placement -verbose
+    global_connect
+    detailed_route -output_drc $out/7_route_drc.rpt -verbose 1
+  }
+  if {!$violations || $pass > 2} {
     break
   }
-  remove_fillers
 
-  # Legalise the upsized cells with every other cell locked, and route their
-  # nets again from new global routes. Left to the legaliser, the larger
-  # cells pushed their neighbours aside, and the router left the moved pins
-  # open (7 nets in the first release run of T19).
-  if {$round >= 3} {
-    foreach {layer adjustment} $route_adjustments {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    global_route -start_incremental
-    set upsized [upsize_antenna_gates $out/7_route_antenna.rpt]
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $upsized} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    foreach inst $upsized {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    global_route -end_incremental
+  # upsize with every other cell locked, and renew the upsized cells' guides
+  remove_fillers
+  foreach {layer adjustment} $route_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
   }
-  repair_antennas $antenna_cell -iterations 5 -ratio_margin 30
+  global_route -start_incremental
+  set upsized [upsize_antenna_gates $out/7_route_antenna.rpt]
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $upsized} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_route -end_incremental
+  if {![llength $upsized]} {
+    filler_placement $fill_cells
+    break
+  }
+
+  # route every net again from its guides
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+  }
+  foreach point [$block getAccessPoints] {
+    odb::dbAccessPoint_destroy $point
+  }
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
