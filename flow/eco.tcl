@@ -314,7 +314,11 @@ foreach net [$block getNets] {
       break
     }
   }
+  # Take up its whole wire, so that the router routes it whole from its
+  # guides: left with its wires, a 1.2 mm clock pin net over a trimmed trunk
+  # buffer came back open in two pieces (scratch repeat of run T20).
   if {$over} {
+    odb::dbWire_destroy [$net getWire]
     incr near
     continue
   }
