@@ -61,7 +61,7 @@ unless a unit bench or a script is named.
      - Receivers clocked from the top trunk were at least 1.6 ns early against the partitions' registers, beyond the 0.6 ns skew target.
      - high
      - Each receiver group is clocked from its partition's branch through a delay matched to the partition's insertion delay. Skew is shared as 0.3 ns inside a partition and 0.3 ns between the top's branches.
-     - ``scripts/clock_skew.py``, flat over both levels on runs T14 and P12: 0.350 ns at the slow corner and 0.199 ns at the fast one, within 0.6 ns, and 0.241 ns inside each partition. The share between the top's branches misses at the slow corner, 0.350 ns against 0.3 ns, set by two late registers, open
+     - ``scripts/clock_skew.py``, flat over both levels on runs T21 and P19: 0.277 ns at the slow corner and 0.167 ns at the fast one, within 0.6 ns, 0.227 ns inside each partition and 0.188 ns between the top's branches, within their 0.3 ns shares
    * - 7
      - Partition 3's east edge was the die edge, with no room to turn, repeat or hold-fix the register chain and scan returns.
      - medium
@@ -116,17 +116,17 @@ unless a unit bench or a script is named.
      - The insertion budget of 2.5 + 2.3 + 0.3 ns leaves nothing over, and derated by 5% it is 5.355 ns. A partition's internal 0.305 ns with the top's 0.3 ns share gives 0.605 ns.
      - medium
      - Insertion and skew are judged on the trees' own delays without derates, as the flat clock check measures them, and the trunk's measured 2.30 ns is in the budget. The partition's own share stays a separate item.
-     - ``scripts/clock_skew.py`` on T14 with P12: insertion 4.161 ns at the slow corner, skew 0.350 ns and the partition's own 0.241 ns pass
+     - ``scripts/clock_skew.py`` on T21 with P19: insertion 3.734 ns at the slow corner, skew 0.277 ns and the partition's own 0.227 ns pass
    * - 18
      - A fixed partition insertion delay (2.295 ns) as the top's target goes stale when the partition is rebuilt, and the pin's real transition differs from the view's.
      - medium
      - The target is read from the current partition's slow view in each run, and the flat clock check compares each top group with each partition's mean on the routed top.
-     - ``scripts/clock_skew.py`` on T14 with P12: the top's registers' mean (3.896 ns) lies 0.02 ns before the partitions' (3.916 ns). The view is now written without the SDC's driving cell (1.860 ns), and the routed repair follows the trunk's extracted delay. Open: the branch share is 0.350 ns, from two late registers
+     - ``scripts/clock_skew.py`` on T21 with P19: the top's registers' mean (3.548 ns) lies 0.012 ns before the partitions' (3.560 ns). The view is written without the SDC's driving cell and at the slow corner's capacitance (1.900 ns), and the routed repair follows the trunk's extracted delay
    * - 19
      - Nothing in the loop gives the banks their 0.6 ns advance, so a bank could arrive with its registers and lose 0.6 ns of its read path.
      - medium
      - Each bank has a buffer of its own, fed from the free-running net nearest 0.6 ns ahead of the registers' mean, and the root table lists each bank's arrival against that target.
-     - ``scripts/clock_skew.py`` on T14 with P12: the top's banks stand 0.61 to 0.78 ns ahead of the top's registers' mean, not 0.6 ns, and sign-off's setup and hold on the banks' paths pass
+     - ``scripts/clock_skew.py`` on T21 with P19: the top's banks stand 0.58 to 0.61 ns ahead of the top's registers' mean, and sign-off's setup and hold on the banks' paths pass
    * - 20
      - Groups below the partitions' mean, and chains that scale differently from wire between corners, can miss hold at the partitions' inputs and on scan hops at the fast corner.
      - low

@@ -10,9 +10,9 @@ ports and registers are given in the specification and the interface
 specification. This guide gives what you need to place, connect, clock and
 test the block.
 
-Figures come from the top's run T14 with the partition of run P12 (commit
-607bf2b), and from the hand-off views that ``make handoff`` wrote from their
-final databases, unless a row names another source.
+Figures come from release 1.4's whole run, runs T21 and P19 (commit
+213a07c), and from the hand-off views that ``make handoff`` wrote at its end,
+unless a row names another source.
 
 Outline and placement
 ---------------------
@@ -50,7 +50,7 @@ on the die edge.
      - 134
      - Metal4
      - 0.2 by 0.8 um, at y = 0 to 0.8 um
-     - 1.44 um
+     - 1.44 um, 0.96 um at six steps
    * - West
      - 58
      - Metal3
@@ -226,15 +226,15 @@ length. A connection at the strap ends alone was not analysed.
      -
    * - Partition
      - 1.5%
-     - 0.111% (1.34 mV)
+     - 0.129% (1.54 mV), the worse rail, run P19
    * - Top
      - 1.0%
-     - 0.189% (2.26 mV), the worse rail
+     - 0.216% (2.60 mV), the worse rail, run T21
 
 The specification shares the whole 2.5% between the partition and the top,
 and leaves no share for the chip's grid, so any drop in your grid up to the
 straps comes on top of these figures. Sign-off's power check gives
-127.9 mW for run T14 at the typical corner on the bench's workload in the
+126.0 mW for run T21 at the typical corner on the bench's workload in the
 functional mode.
 
 Clocks
@@ -248,7 +248,7 @@ partitions' clock pins. The top's own registers hang on regional trees that
 bring them to the partitions' pin arrival plus the partitions' insertion
 delay.
 
-.. list-table:: Clock pins in the hand-off models (run T14)
+.. list-table:: Clock pins in the hand-off models (run T21)
    :header-rows: 1
 
    * - Clock
@@ -257,26 +257,23 @@ delay.
      - Insertion at the top's registers, mean, slow / typ / fast
    * - ``core_clk``
      - 7.485 / 50 ns
-     - 0.351 / 0.287 pF
-     - 3.430 / 2.228 / 1.548 ns (4,318 registers)
+     - 0.018 / 0.020 pF
+     - 3.505 / 2.251 / 1.555 ns (4,334 registers)
    * - ``ring_clk``
      - 50 / 50 ns
-     - 0.110 / 0.098 pF
-     - 0.696 / 0.455 / 0.318 ns (156 registers)
+     - 0.018 / 0.020 pF
+     - 0.921 / 0.593 / 0.412 ns (157 registers)
 
-From release 1.2 each clock pin drives a single buffer of drive 16 beside
-it, so the pin presents one cell's input. In the development run T15 each
-pin presents 0.018 pF at the slow corner (0.016 pF of pin and 0.002 pF of
-wire), and with the SDC's driving cell the transition at the buffer is
-0.054 ns rising and 0.044 ns falling. The buffer also takes the 1.2 mm run
-to the trunk off your driver, so the top's ``core_clk`` registers sit
-0.38 ns earlier than in T14. The table above gives way to release 1.2's
-figures once its release run is made.
+Each clock pin drives a single buffer of drive 16 beside it, so the pin
+presents one cell's input, and the wire on to the trunk is driven by that
+buffer, not by your driver. At the slow corner each pin presents 0.018 pF
+(0.016 pF of pin and 0.002 pF of wire), and with the SDC's driving cell the
+transition at the buffer is 0.054 ns rising and 0.044 ns falling (run T21).
 
 Drive each clock pin so that its transition stays within the SDC's 0.6 ns
 clock limit, and as sharp as you can, since the models take a sharp edge. At
-the slow corner the top's ``core_clk`` registers span 3.353 to 3.684 ns after
-the pin with a sharp edge.
+the slow corner the top's ``core_clk`` registers span 3.421 to 3.596 ns after
+the pin with a sharp edge (run T21).
 
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -295,33 +292,30 @@ views that you integrate.
      - Source
    * - Insertion delay over all registers of both levels
      - 5.1 ns
-     - 4.161 / 1.791 ns
-     - ``scripts/clock_skew.py`` on T14 and P12
+     - 3.734 / 1.675 ns
+     - ``scripts/clock_skew.py`` on T21 and P19
    * - Skew over all registers of both levels
      - 0.6 ns
-     - 0.350 / 0.199 ns
-     - ``scripts/clock_skew.py`` on T14 and P12
+     - 0.277 / 0.167 ns
+     - ``scripts/clock_skew.py`` on T21 and P19
    * - Skew inside a partition
      - 0.3 ns
-     - 0.241 / 0.120 ns
-     - ``scripts/clock_skew.py`` on T14 and P12
+     - 0.227 / 0.097 ns
+     - ``scripts/clock_skew.py`` on T21 and P19
    * - Skew between the top's branches
      - 0.3 ns
-     - 0.350 / 0.181 ns
-     - ``scripts/clock_skew.py`` on T14 and P12
+     - 0.188 / 0.108 ns
+     - ``scripts/clock_skew.py`` on T21 and P19
    * - Port registers from their mean arrival
      - 0.5 ns, sign-off's limit
-     - 0.090 ns
-     - sign-off's clock check, T14
+     - 0.084 ns
+     - sign-off's clock check, T21
 
-Only the share between the top's branches is missed, at the slow corner,
-where two of the top's registers arrive at 4.16 ns, 0.075 ns after every
-other register of both levels, and it
-stands on the pending list. The skew inside the block does not
-limit the chip directly, because the port budgets count from the mean clock
-arrival at the top's port registers. The insertion delay does: the budgets
-assume that the flops of yours that drive the ``rx`` pins and capture the
-``tx`` pins see the clock edge when the top's port registers do on average.
+Every figure meets its target. The skew inside the block does not limit the chip directly, because the port budgets count from the mean
+clock arrival at the top's port registers. The insertion delay does: the
+budgets assume that the flops of yours that drive the ``rx`` pins and
+capture the ``tx`` pins see the clock edge when the top's port registers do
+on average.
 Balance your tree to the top's insertion delay (the models give it as the
 clock-tree path of each clock pin), and take any remaining skew between your
 flops and the top's port registers out of the port budgets below. The
@@ -391,7 +385,7 @@ arrival is added to the input delays and subtracted from the output delays,
 the late arrival in the ``-max`` delays and the early one in the ``-min``
 delays. The registers and their arrivals are the same in both modes.
 
-.. list-table:: Reference arrivals in the hand-off SDC (run T14)
+.. list-table:: Reference arrivals in the hand-off SDC (run T21)
    :header-rows: 1
 
    * - Clock
@@ -400,33 +394,33 @@ delays. The registers and their arrivals are the same in both modes.
      - Early, late
    * - ``core_clk``
      - slow
-     - ``u_rx8.word[31]``
-     - 3.713, 4.103 ns
+     - ``u_reorder.g_part[3].first_word[27]``
+     - 3.380, 3.736 ns
    * - ``core_clk``
      - typ
-     - ``u_rx7.lnk_object[22]``
-     - 2.349, 2.597 ns
+     - ``u_rx1.objects[2]``
+     - 2.169, 2.397 ns
    * - ``core_clk``
      - fast
-     - ``u_top_regs.errors[64]``
-     - 1.590, 1.758 ns
+     - ``u_reorder.g_part[3].first_word[30]``
+     - 1.496, 1.653 ns
    * - ``ring_clk``
      - slow
-     - ``u_bridge.g_entry[0].stored_data[8]``
-     - 0.872, 0.963 ns
+     - ``u_bridge.answer_status[1]``
+     - 0.924, 1.021 ns
    * - ``ring_clk``
      - typ
-     - ``u_bridge.g_entry[0].stored_data[3]``
-     - 0.554, 0.613 ns
+     - ``u_bridge.g_entry[1].stored_data[14]``
+     - 0.594, 0.657 ns
    * - ``ring_clk``
      - fast
-     - ``u_bridge.g_entry[2].stored_data[13]``
-     - 0.370, 0.409 ns
+     - ``u_bridge.answer_data[15]``
+     - 0.410, 0.454 ns
 
 At the slow corner in the functional mode, for example, the ``rx`` inputs
-get 7.403 ns (3.3 + 4.103) after the ``core_clk`` edge for ``-max`` and
-3.713 ns for ``-min``, and the ``tx`` outputs get -0.303 ns (3.8 - 4.103)
-and -3.713 ns.
+get 7.036 ns (3.3 + 3.736) after the ``core_clk`` edge for ``-max`` and
+3.380 ns for ``-min``, and the ``tx`` outputs get 0.064 ns (3.8 - 3.736)
+and -3.380 ns.
 
 Inside the block the partitions have budgets of their own, 3.0 ns in and
 3.0 ns out, counted the same way (see the specification, Budgets, Partition
@@ -486,7 +480,7 @@ Both are static in each mode. Every flop is a scan flop, and the clock gates
 take ``scan_en`` as their test enable. No capture mode (``scan_mode`` high,
 ``scan_en`` low) is constrained or signed off.
 
-.. list-table:: Scan chains (placed databases of T14 and P12, ``scripts/check_scan.py``)
+.. list-table:: Scan chains (placed databases of T21 and P19, ``scripts/check_scan.py``)
    :header-rows: 1
 
    * - Chain
@@ -497,8 +491,8 @@ take ``scan_en`` as their test enable. No capture mode (``scan_mode`` high,
    * - 0 to 7
      - ``scan_in[c]`` to ``scan_out[c]``
      - ``core_clk``
-     - Head register at the west end, the top's segment (538 or 539 registers with the head), partitions 0 to 3 (597 or 598 each), return register at the west end
-     - 2,927 to 2,932
+     - Head register at the west end, the top's segment (539 or 540 registers with the head), partitions 0 to 3 (597 or 598 each), return register at the west end
+     - 2,928 to 2,933
    * - 8
      - ``scan_in[8]`` to ``scan_out[8]``
      - ``ring_clk``
@@ -509,7 +503,7 @@ Outside scan mode ``scan_out[0]`` to ``[7]`` hold 0, because the return
 register takes its data input from partition 3 only while ``scan_mode`` is
 high. No chain changes clock domain or ends on a synchroniser's first stage.
 ``scripts/scan_shift.py`` shifts every chain of both levels in simulation
-(run T14 with P12).
+(run T21 with P19).
 
 Configuration ring
 ------------------
@@ -563,7 +557,7 @@ the sign-off command. It sets every clock propagated and the analysis to
 on-chip variation, as sign-off does. ``make handoff-timing`` times each level
 in a fresh OpenSTA session for every mode and corner from the netlist, the
 SPEF, the SDC and, for the top, the partition's models. On the views of runs
-T14 and P12 the worst setup and hold slack and the slack of every endpoint
+T21 and P19 the worst setup and hold slack and the slack of every endpoint
 were within 0.2 ps of sign-off's.
 
 Each Liberty model is written in an OpenROAD session that loads only its own
@@ -571,10 +565,10 @@ corner, because with several corners loaded every model gets the slow
 corner's clock-to-output, which hides hold misses at the fast corner. Each
 SPEF is the level's final extraction with the capacitance scaled as sign-off
 scales it: 1.12 times at the slow corner, 1.0 at the typical and 0.88 at the
-fast one. For run T7 the final extraction matched sign-off's own
-typical-corner SPEF apart from its date line, and sign-off's slow and fast
-files carry that extraction with a capacitance unit of 1.12 and 0.88 pF. The
-SPEF is written from the extraction, not copied from sign-off's output, so
+fast one. For runs T21 and P19 each final extraction matches sign-off's
+own typical-corner SPEF apart from its date line, and sign-off's slow and
+fast files carry that extraction with a capacitance unit of 1.12 and
+0.88 pF. The SPEF is written from the extraction, not copied from sign-off's output, so
 that ``make handoff`` does not depend on a sign-off run.
 
 Limits of the views
@@ -594,9 +588,11 @@ Limits of the views
 - The clock pins of the top's models take a sharp edge. A slower edge at the
   pin adds delay that the models do not contain.
 - The partition's models are those that the top was built and signed off
-  with. They are written without the SDC's driving cell on ``core_clk``, with
-  the trunk's 0.08 ns slew at the pin (mean insertion 1.860 ns at the slow
-  corner, run P12). The top's models also have the driving cell removed.
+  with. Each is timed on the partition's final extraction scaled for its
+  corner, as the hand-off SPEF is. They are written without the SDC's
+  driving cell on ``core_clk``, with the trunk's 0.08 ns slew at the pin
+  (mean insertion 1.900 ns at the slow corner, run P19). The top's models
+  also have the driving cell removed.
 - The abstract has one obstruction on every layer from Metal1 to TopMetal2
   over the layout's extent, which ends at x = 6,409.44 um. Treat the whole
   outline as blocked, including the 3.92 um strip at the east edge. The pins
@@ -617,20 +613,23 @@ Limits of the views
 Status and open items
 ---------------------
 
-Both levels sign off (runs P12 and T14, SIGNOFF PASS): every timing check
-of both modes passes at every corner, DRC has no marker and LVS passes. The
-items below stand on the pending list.
+Both levels sign off in release 1.4's whole run, with every timing check of
+both modes passing at every corner, no DRC marker and LVS passing::
+
+   SIGNOFF PASS rds_part: 30 passed; not applicable: rebuilt, levels, faults, record
+   SIGNOFF PASS rds_top: 31 passed; not applicable: rebuilt, faults, record
+
+``signoff run --release`` passes on both levels as well. One item stays
+open, and it stands on the pending list.
 
 .. list-table:: Open items
    :header-rows: 1
 
    * - Item
-     - Figure (runs T14 and P12)
-   * - Skew between the top's branches
-     - 0.350 ns against 0.3 ns at the slow corner, set by two of the top's 4,318 registers (see Insertion delay and skew)
+     - Figure (run P19)
    * - Pre-route capacitance estimate
-     - 52.0% of long partition nets within 10% of extraction, against 90%; a flow figure that does not change the views
+     - 51.5% of long partition nets within 10% of extraction, against 90%; a flow figure that does not change the views
 
-The hand-off views of run T14 were written by ``make handoff`` at the end of
+The hand-off views of run T21 were written by ``make handoff`` at the end of
 the release run. Their clock figures were read back for this guide. They
 were not used in a chip-level timing or verification run.

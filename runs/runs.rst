@@ -405,3 +405,91 @@ DRC are given from the stage where they are first measured.
      - 0 router, 0 deck
      - 549,120
      - Release 1.3: the whole run and the release bars
+   * - P16
+     - ``rds_part``
+     - 93c306e (development)
+     - release 1.4's RTL and views, sign-off without the bench (electrical FAIL, one bank pin at 0.6065 ns)
+     - sign-off +1.015
+     - 0.000
+     - sign-off +0.051
+     - 0
+     - 0 router
+     - 509,669
+     - Release 1.4: the whole run and the release bars
+   * - T18
+     - ``rds_top``
+     - d91d88f on P16's views (development)
+     - sign-off without the bench and DRC (antenna FAIL, one net at 253 against 200)
+     - sign-off +0.272
+     - 0.000
+     - sign-off +0.081
+     - 0
+     - 0 router
+     - 549,587
+     - Release 1.4: the whole run and the release bars
+   * - P17
+     - ``rds_part``
+     - b6ad120
+     - first release run, partition sign-off (PASS)
+     - sign-off +1.015
+     - 0.000
+     - sign-off +0.051
+     - 0
+     - 0 router
+     - 5.0969e+05 (as printed)
+     - Release 1.4: the whole run and the release bars
+   * - T19
+     - ``rds_top``
+     - b6ad120 on P17's views
+     - first release run, sign-off stopped in DRC (routing, parasitics and LVS FAIL, 7 nets open at upsized cells)
+     - not kept (+0.318 after the routed repair)
+     - not kept
+     - not kept (+0.081 after the routed repair)
+     - 0
+     - 0 router, deck not run
+     - not kept
+     - Release 1.4: the whole run and the release bars
+   * - P18
+     - ``rds_part``
+     - cfc8532
+     - third release run, partition sign-off (PASS)
+     - sign-off +1.015
+     - 0.000
+     - sign-off +0.051
+     - 0
+     - 0 router
+     - not kept
+     - Release 1.4: the whole run and the release bars
+   * - T20
+     - ``rds_top``
+     - cfc8532 on P18's views
+     - third release run, stopped in the detailed route (a scratch repeat showed one net open after the routed repair)
+     - not run
+     - not run
+     - not run
+     - 0
+     - not run
+     - not kept
+     - Release 1.4: the whole run and the release bars
+   * - P19
+     - ``rds_part``
+     - 213a07c
+     - whole sign-off run from a clean clone (PASS)
+     - sign-off +1.015
+     - 0.000
+     - sign-off +0.051
+     - 0
+     - 0 router, 0 deck
+     - 509,699
+     - Release 1.4: the whole run and the release bars
+   * - T21
+     - ``rds_top``
+     - 213a07c on P19's views
+     - whole sign-off run from a clean clone (PASS)
+     - sign-off +0.248
+     - 0.000
+     - sign-off +0.078
+     - 0
+     - 0 router, 0 deck
+     - 549,451
+     - Release 1.4: the whole run and the release bars
